@@ -1,0 +1,697 @@
+===========================
+Jeannette-BIN specification
+===========================
+
+Design
+======
+
+Jeannette-BIN is the streaming tile binner of a phone GPU. It takes one
+transformed triangle per cycle from a geometry front end, finds the screen
+tiles that the triangle's bounding box touches and appends a 64-bit entry
+record to the list of each of those tiles. A list that outgrows its budget is
+split into four quadrant sub-bins while binning goes on. At the end of a pass,
+or when the command processor grants a flush, the drain sends every list to
+the rasterizer, one entry per cycle.
+
+The block is flat in ASAP7 and runs at 1.0 GHz. It holds about 50,000
+standard cells and 16 SRAM macros (``fakeram_256x64``, 256 words of 64 bits).
+The GPU carries two of them, one for each geometry front end.
+
+The ports, record formats and registers are given in *Jeannette-BIN
+interface*.
+
+Screen, tiles and groups
+========================
+
+A pass covers 16 by 8 tiles of 32 by 32 pixels, so the screen is 512 by 256
+pixels. Tile (x, y) has the tile number n = y * 16 + x.
+
+The tiles are banked by x and y parity into four groups. Group g holds the 32
+tiles with ``g = 2 * (y mod 2) + (x mod 2)``, and a tile's local index inside
+its group is ``t = (y >> 1) * 8 + (x >> 1)`` (5 bits). Any 2x2 window of tiles
+holds one tile of each group, so a window sends at most one append to each
+group.
+
+A tile is divided into four 16 by 16 pixel quadrants. Quadrant bit q[0] selects
+the x half (0 for pixels 0 to 15) and q[1] the y half.
+
+Setup
+=====
+
+Vertex coordinates are signed 12.4 fixed point. Setup works in whole pixels,
+p = coordinate >>> 4 (arithmetic shift, so it rounds toward minus infinity),
+which gives a signed 12-bit value.
+
+- The box is xmin, xmax, ymin and ymax over the three vertices.
+- A primitive is culled when its box lies wholly off the screen (xmax < 0,
+  xmin > 511, ymax < 0 or ymin > 255). Nothing else is culled, and there is
+  no area or facing test.
+- The tile range is tx0 = clamp(xmin >>> 5, 0, 15), tx1 = clamp(xmax >>> 5,
+  0, 15), and ty0 and ty1 likewise clamped to 0 to 7.
+- For tile (tx, ty) the box is clipped to the tile in tile-local whole
+  pixels, inclusive: cx0 = max(xmin, 32 tx) - 32 tx and
+  cx1 = min(xmax, 32 tx + 31) - 32 tx, with cy0 and cy1 likewise.
+
+The entry record carries the primitive index, the flags as received and the
+four clip limits.
+
+Pipeline
+========
+
+The input is a skid register with valid/ready flow control. Setup takes two
+stages, and the stepper issues one window per cycle. One broadcast register
+per group, placed at the group, carries the window's slot for that group
+across the die. Each group then updates the tile's count and writes the entry.
+
+.. list-table:: Append pipeline, counted from the edge that accepts a primitive
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Edge
+     - Unit
+     - Work
+   * - 0
+     - ``binner_input``
+     - input register takes the primitive
+   * - 1, 2
+     - ``binner_setup``
+     - pixel coordinates, box, cull, tile range, clip limits
+   * - 3
+     - ``binner_stepper``
+     - window issued into the stepper output register
+   * - 4
+     - ``jeannette_bin``
+     - broadcast register at each group
+   * - 5
+     - ``binner_group``
+     - count update and SRAM address
+   * - 6
+     - ``binner_sram``
+     - SRAM input register beside the macro
+   * - 7
+     - ``fakeram_256x64``
+     - the SRAM writes the entry
+
+The append latency is therefore seven cycles from acceptance to the write of
+the first entry, when no other request contends for the count update or the
+SRAM. Peak throughput is one primitive per cycle for every footprint of at
+most 2x2 tiles. A larger footprint takes one cycle per window.
+
+Stepper and credit
+==================
+
+The stepper walks windows of 2x2 tiles with their origin (wx, wy) starting at
+(tx0, ty0) and stepping by 2 in x first, then by 2 in y. A footprint of at most
+2x2 tiles therefore takes exactly one window, wherever it lies. Window tile
+(wx + i, wy + j), with i and j in {0, 1}, is valid when it lies inside
+[tx0, tx1] x [ty0, ty1], and it goes to the slot of its group. Each slot
+carries a valid bit, the local tile, the local tile as a 32-bit one-hot and
+the record clipped to that tile.
+
+A primitive with flag bit 7 set ends its pass. After its last window, or
+instead of any window when it is culled, the stepper issues one pass-end token
+beat to all four groups, with no slot valid.
+
+Every group returns ``credit_free``, a registered count of the free entries of
+its hold queue. The stepper issues a beat (window or token) only when every
+group's ``credit_free`` is greater than ``HOLD_ALLOWANCE`` (3). The figure
+follows from the beats that the stepper cannot see when it decides at edge e:
+
+- the beat issued at edge e - 1, still in the stepper output register,
+- the beat issued at edge e - 2, in the broadcast register,
+- the beat issued at edge e - 3, which entered the queue at edge e - 1 but is
+  not yet counted, because ``credit_free`` is registered once more on its way
+  back across the die.
+
+With the beat issued at edge e, four beats may land in a queue whose free
+count the stepper saw as at least 4, so no append is ever dropped. The stall
+therefore begins once a queue holds HOLD_DEPTH - 3 entries, and the last three
+entries take the beats in flight. The usable depth is HOLD_DEPTH - 3.
+
+.. list-table:: Hold queue depth
+   :header-rows: 1
+
+   * - HOLD_DEPTH
+     - Usable depth
+     - Note
+   * - 4
+     - 1
+     - smallest legal depth
+   * - 8
+     - 5
+     - default
+   * - 12
+     - 9
+     - largest legal depth
+
+HOLD_DEPTH is a parameter of ``jeannette_bin``. It moves the block's size
+more than anything else, and the sustained rate follows it.
+
+Group
+=====
+
+Each group (``binner_group``, instances ``u_group0`` to ``u_group3``) serves
+its 32 tiles. It holds the count table, the append path, the split engine, the
+hold queue, the pool allocator and the arbitration of its four SRAMs.
+
+Count update
+------------
+
+For each tile the group keeps, in flip-flops, a 5-bit count (0 to 16), a mode
+(primary, split pending or split) and a 3-bit pool slot. The count update
+selects the tile's count with the one-hot from the broadcast register (a
+32-way AND-OR), increments it, compares it with the budget of 16 and writes it
+back in the same cycle. Back-to-back appends to one tile therefore never
+stall. This is the block's hardest path, and it is placed beside the group's
+SRAMs.
+
+Lists
+-----
+
+The two list SRAMs hold 16 entries for each of the 32 tiles. Entry e
+(0 to 15) of local tile t is in list bank e[0] at address {t[4:0], e[3:1]}.
+An append to a primary tile whose count is below 16 writes entry e = count
+and raises the count by one.
+
+Split
+-----
+
+The 17th append to a primary tile takes a free pool slot, sets the tile to
+split pending, enters the hold queue and queues the tile for the split
+engine. The split engine takes pending tiles one at a time, oldest first. It
+rereads the tile's 16 entries from both list banks, tests each clip box
+against the four quadrants and writes the entry into every quadrant that it
+overlaps, in list order. An entry overlaps
+
+- quadrant 0 when cx0 <= 15 and cy0 <= 15,
+- quadrant 1 when cx1 >= 16 and cy0 <= 15,
+- quadrant 2 when cx0 <= 15 and cy1 >= 16,
+- quadrant 3 when cx1 >= 16 and cy1 >= 16.
+
+The tile becomes split when the last copy is written.
+
+Pool
+----
+
+The two pool SRAMs hold eight slots, each of four sub-bins of 16 entries.
+Entry e of quadrant q in slot s is in pool bank q[0] xor q[1] at address
+{s[2:0], q[1], e[3:0]}. With this checkerboard two adjacent quadrants are
+always in different banks. An entry that overlaps one quadrant or two adjacent
+ones is written in one cycle, and one that overlaps all four in two cycles.
+A box cannot overlap two diagonal quadrants alone. The group keeps a 5-bit
+count for each sub-bin of each slot.
+
+Hold queue
+----------
+
+The hold queue (``binner_hold_queue``) is a FIFO of HOLD_DEPTH entries. An
+entry is an append (local tile and record) or the pass-end token. These
+rules keep primitive order in every list and sub-bin:
+
+- An append to a tile that is split pending or split enters the queue, and so
+  does any append to a tile that already has an entry in the queue.
+- Such an append bypasses the queue only when the queue is empty and the pool
+  banks that it needs are free in that cycle.
+- A 17th append to a primary tile enters the queue behind a split (free slot)
+  or as a pool-full entry (no free slot). Appends to that tile queue behind
+  it.
+- The head leaves when its tile is not split pending. For a split tile it is
+  written into the sub-bins that it overlaps. For a primary tile, which a
+  flush can leave behind, it goes through the count update like a new append
+  and may start a new split.
+- The pass-end token enters the queue when the queue is not empty. Otherwise
+  it is reached at once, after the writes already in flight have finished.
+
+Where two requests meet, the fixed priorities are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Winner
+     - Waits
+   * - count update
+     - broadcast append
+     - hold-queue head
+   * - pool banks
+     - split-engine write
+     - hold-queue head or bypass
+   * - list banks
+     - append write
+     - split-engine read
+   * - every SRAM, while ``drain_active`` is high
+     - drain
+     - everything else in the group
+
+Normal drain
+============
+
+The drain (``binner_drain``) starts by itself when every group has reached
+the pass-end token and is settled. A group is settled when its split engine is
+idle, no split is pending, its write pipeline is empty and its hold queue is
+empty or blocked at its head by a flush cause.
+
+The drain walks the tiles 0 to 127 in tile-number order.
+
+- A primary tile sends entries 0 to count - 1 with sub-bin 0.
+- A split tile sends quadrants 0 to 3 in order, each sub-bin's entries in
+  order, with sub-bin 4 + q. Each entry goes out once per quadrant that holds
+  it.
+- An empty list or sub-bin sends nothing.
+
+The last beat of each list (a primary list or one sub-bin) carries
+last-in-list, and the last beat of the drain carries last-in-pass. A drain
+that finds no entry at all sends one marker beat, with a zero record, tile 0,
+sub-bin 0, last-in-list 0 and last-in-pass 1. At the end of the drain every
+group gets ``drain_clear``, which returns every count to zero and every tile
+to primary, frees every slot and sub-bin count and clears the pass-end mark.
+The contents of the hold queues are kept.
+
+The list output follows valid/ready, and ``list_ready`` low stalls the drain
+without loss. The input takes no primitive while a drain runs.
+
+Flush
+=====
+
+A group raises a flush cause while its queue head is blocked:
+
+- sub-bin full, when the head needs a sub-bin that already holds 16 entries,
+- pool full, when the head is a 17th append and no pool slot is free.
+
+``flush_req`` is the OR of all causes, registered. The command processor
+grants a flush by writing CONTROL.FLUSH. The block takes the command only
+while ``flush_req`` is high, no flush is already granted and no drain runs.
+Any other FLUSH is ignored and counted.
+
+A granted flush freezes the input, setup and stepper with their contents.
+Once the beats already issued have landed, after a fixed count of cycles, and
+every group is settled, the flush drain starts. Its beats carry flush = 1,
+which marks a partial pass. ``flush_req`` is held low from the grant until the
+flush drain ends. When it ends, the freeze lifts, the frozen windows resume
+and each held queue head goes on into the cleared lists ahead of any later
+append to its tile.
+
+Special cases
+=============
+
+Overflow
+--------
+
+A group has eight pool slots for its 32 tiles, so at most eight of its tiles
+can split in one pass. A split never overflows a sub-bin, because a list of 16
+entries gives each quadrant at most 16. A sub-bin overflows only through later
+appends. In both cases the blocked append and everything behind it wait in the
+queue until a flush drain has run.
+
+Flush freeze
+------------
+
+Setup and the stepper hold their contents during a flush rather than emptying
+into the groups. Emptying them could deadlock the block: with the queue of
+group 0 blocked and its credit used up, the stepper could not issue, and the
+drain would never start.
+
+Pass-end stall
+--------------
+
+Once an end-of-pass primitive is accepted, ``prim_ready`` stays low until the
+drain started by its own pass-end token has ended. A flush drain does not lift
+this stall, because the token may still wait in a queue behind a blocked head.
+Pass N + 1 thus never starts before the final drain of pass N. A flush drain
+run in between sends part of pass N with flush = 1, and the final drain sends
+the rest with flush = 0.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+The core clock ``clk`` (1.0 ns) enters at the southwest corner. The register
+interface runs on ``axi_clk``, which is ``clk`` passed through an ASAP7 clock
+gate (``ICGx1_ASAP7_75t_R``, instance ``u_clock_divider/u_gate/u_cell``, pin
+``GCLK``) whose enable is a toggle register. Its rising edges fall on every
+second rising edge of ``clk``, so the period is 2.0 ns and the two clocks are
+synchronous. The gate's test enable is ``scan_en``. The toggle register is
+reset by the core reset, so ``axi_clk`` stops low while the core is in reset.
+
+``axi_clk`` is forwarded to the AXI4-Lite master on ``s_axi_aclk``, and every
+``s_axi_*`` port is timed against that pin. The master must run on
+``s_axi_aclk``.
+
+Transfers between ``clk`` and ``axi_clk`` are timed by STA. One ``axi_clk``
+cycle spans two ``clk`` cycles, so the core takes a command (FLUSH,
+COUNTER_CLEAR) once, in the first ``clk`` cycle of the ``axi_clk`` cycle.
+
+Reset structure
+---------------
+
+Each domain has a ``binner_reset_sync``: ``u_core_reset`` on ``clk`` for
+``rst_n`` and ``u_axi_reset`` on ``axi_clk`` for ``s_axi_aresetn``.
+
+- Two flip-flops with asynchronous assertion and synchronous release give
+  ``port_enable``. It gates the handshake outputs of its domain and falls the
+  moment the reset is asserted, even while the clock is stopped.
+- A copy stage clocked in the same domain, with no asynchronous reset, gives
+  ``reset``. It is asserted and released on a clock edge, and every other
+  register of the domain has it as a synchronous reset. ASAP7 scan
+  flip-flops have no reset pin.
+- In ``test_mode`` the reset port drives both outputs directly.
+
+No register outside the synchronizer sees the asynchronous assertion, so no
+register can sample a reset edge inside its setup window.
+
+After each core reset the core masks the register-file controls (ENABLE taken
+as 0, FLUSH and COUNTER_CLEAR dropped without being counted) and holds
+``prim_ready`` low until three ``axi_clk`` edges have passed and the register
+file is out of its own synchronous reset. Without this mask the core would
+run, for up to two ``clk`` edges, on controls that were never reset.
+
+Minimum reset length
+--------------------
+
+Each length covers the synchronizer, the copy stage and the clear of every
+register, and then leaves a margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Reset
+     - Needed on assertion
+     - Needed on release
+     - Minimum
+   * - ``rst_n``
+     - 2 ``clk`` edges (copy stage, then the clear)
+     - 3 ``clk`` edges (two synchronizer stages and the copy)
+     - 16 ``clk`` cycles
+   * - ``s_axi_aresetn``
+     - 2 ``axi_clk`` edges (4 ``clk`` cycles)
+     - 3 ``axi_clk`` edges
+     - 8 ``axi_clk`` cycles (16 ``clk`` cycles), with ``rst_n`` released
+
+Two edges clear the whole core, because every pipeline valid bit, the credit
+counts, the hold-queue pointers and the drain state are cleared together and
+the port gates act at once. The data registers that carry no reset are
+qualified by those valid bits. An SRAM write already in its input register may
+complete, which is harmless because the counts are cleared. We set 16 cycles
+so that the same figure, in ``clk`` cycles, serves both resets, at eight
+times the core's need.
+
+``s_axi_aresetn`` acts only while ``axi_clk`` runs, which needs ``rst_n``
+released. Eight ``axi_clk`` cycles also give an AXI4-Lite master that resets
+on the same signal, through a synchronizer and copy of its own, four times
+the edges that it needs.
+
+Reset of one domain
+-------------------
+
+A core reset alone clears all core state, the counters included. It stops
+``axi_clk`` and ``s_axi_aclk`` low, which pauses both ends of the register
+interface. The register file keeps its contents, and a transfer in flight
+completes after the release.
+
+An AXI4-Lite reset alone returns the register file to its reset values and
+drops any transfer in flight. The core keeps binning with ENABLE = 0, so the
+input stops while the work already accepted, a drain included, completes. The
+counters are in the core domain and keep their values.
+
+An AXI4-Lite reset that falls inside a core reset takes effect from the first
+``axi_clk`` edge after the core reset ends.
+
+Each port's behaviour in reset is given in *Jeannette-BIN interface*, section
+Ports.
+
+Power-up
+--------
+
+At power-up both resets are asserted with ``clk`` running. ``rst_n`` is held
+for at least 16 ``clk`` cycles and released first. ``s_axi_aresetn`` is
+released at least 8 ``axi_clk`` cycles after ``rst_n``. ``scan_en`` and
+``test_mode`` are held low throughout.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 3:2 rectangle, wider than tall, sized for 54% utilization
+over the standard cells and the SRAMs together and snapped to the ASAP7 site
+(0.054 um) and row (0.270 um) grid:
+
+::
+
+   A_sram = 16 x 16.72 um x 42 um          = 11,236 um2
+   A_core = (A_cells + A_sram) / 0.54
+   H      = sqrt(A_core / 1.5),  W = 1.5 H
+
+The figures below are an estimate before synthesis, with A_cells taken as
+7,000 um2. They will be replaced by the measured synthesis area, scan
+flip-flops included, and the outline is frozen at RTL freeze.
+
+.. list-table:: Outline, estimate before synthesis
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells (A_cells)
+     - 7,000 um2
+   * - SRAMs (A_sram)
+     - 11,236 um2
+   * - core area at 54%
+     - 33,770 um2
+   * - height, 556 rows of 0.270 um
+     - 150.12 um
+   * - width, 4,170 sites of 0.054 um
+     - 225.18 um
+   * - utilization after snapping
+     - 53.9%
+   * - area left for standard cells
+     - 22,568 um2 (31% filled before scan and repair)
+
+SRAM band
+---------
+
+The 16 SRAMs form four group clusters in a band along the north edge, groups
+0 to 3 from west to east. A cluster is two rows of two macros, the list banks
+and pool banks of one group. The west column is mirrored (MY) and the east
+column unrotated (R0). The macro pins all lie on the left edge on M4, so both
+columns face their pins into a channel between them. The orientation is R0 or
+MY only, which keeps the macros' M4 supply stripes horizontal under the M5
+straps. Neighbouring clusters stand back to back.
+
+::
+
+   cluster width = 2 x 16.72 um + 18 um channel = 51.44 um
+   band width    = 4 x 51.44 um                  = 205.76 um   (of 225.18 um)
+   band height   = 2 x 42 um                     = 84 um       (of 150.12 um)
+
+The channel holds the SRAM input and output registers and the hold buffers on
+the SRAM inputs. Each macro has 74 inputs and 64 outputs, and its inputs need
+50 ps of hold at every corner, about five buffers each. A channel serving four
+macros thus holds about 4 x (138 + 74 x 5) = 2,000 cells, near 8,000 in the
+four channels. At about 340 um2 they fill a quarter of an 18 by 84 um channel.
+
+Rows in a channel narrower than 14 um get no taps from the tap placer. We keep
+every channel at 18 um or more, script taps into every row segment, and put a
+hard placement blockage over any gap too narrow for tapped rows. Macros sit
+flush with the core edge, on the placement grid, with a halo.
+
+Placement of the units
+----------------------
+
+- Each group's logic, with its count table, sits below its cluster. The
+  broadcast bus runs east to west under the band.
+- Input, setup and stepper sit against the west edge, facing the primitive
+  pins.
+- The drain sits against the east edge, facing the list pins.
+- Register file, counters and trace mux sit along the south edge, near their
+  pins.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``prim_valid``, ``prim_ready``, ``prim_data[127:0]``
+   * - east
+     - ``list_valid``, ``list_ready``, ``list_data[79:0]``
+   * - south, west end
+     - ``clk``
+   * - south
+     - ``s_axi_*``, ``s_axi_aclk``, ``trace_data[31:0]``, ``flush_req``,
+       ``rst_n``, ``s_axi_aresetn``, ``scan_en``, ``test_mode``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+
+Buses are placed in bit order along their edge.
+
+Clock tree
+==========
+
+The tree builder builds the whole tree from ``clk``, the gated branches and
+``axi_clk`` included, so that every branch is balanced. We steer it rather
+than replace it:
+
+- clock wires are estimated on M5 and above,
+- clock buffers and gates are LVT,
+- the upper levels use a rule of double width and double spacing,
+- the SRAM clock pins are taken off before the tree is built and hung on the
+  register tree afterwards, so that the macros are not put on a tree of their
+  own,
+- the path from the southwest pin to the first branch point runs on M6 and M7.
+
+A hand-placed trunk is tried only if insertion misses its limit, and then
+every gated net is listed and balanced by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion limit
+     - Skew limit
+   * - ``clk``
+     - 350 ps
+     - 80 ps
+   * - ``axi_clk``
+     - 420 ps
+     - 80 ps
+
+Both are measured at the slow corner on the routed database by
+``make check-clock``.
+
+The port registers deserve a note. Measured from the ``clk`` pin, the trace
+and flush outputs have 1000 - 550 - 30 = 420 ps. Were the insertion counted
+in that figure, a tree at its 350 ps limit would leave 70 ps for clock derate
+(about 17 ps), clock-to-output and the output buffer at the slow corner, which
+is not enough. The specification's port budgets, however, count from the mean
+clock arrival at the block's registers, and the chip's tree clocks the
+neighbouring registers at that arrival. The full 420 ps is then left inside
+the block. A port register clocked early would gain nothing, and sign-off
+holds every register on a port path near the mean arrival. We therefore keep
+the port registers on the main tree and place them beside their pins, with no
+logic after them but the reset gate on the handshake outputs.
+
+The forwarded ``s_axi_aclk`` leaves from the same branch as the register
+file's registers, so that the AXI4-Lite paths see little skew between the pin
+and the registers.
+
+Power grid
+==========
+
+Signals route on M1 to M7, and M8 and M9 carry only supply.
+
+- M1 and M2 carry the cell rails.
+- M5, M6 and M7 carry straps that alternate direction up the stack. M5 picks
+  up the SRAMs' M4 stripes. M6 and M7 are signal layers, so their straps stay
+  sparse.
+- M8 and M9 form the main mesh.
+- The block is fed as by the chip's flip-chip bumps. VDD and VSS each sit on a
+  40 um grid, and each bump is a 16 um pad over the M9 straps beneath it.
+
+Static IR drop must stay within 3% on each rail. Each SRAM is taken at 3 mW,
+of which its Liberty view gives 2.8 mW at 1 GHz, so the limits add 0.2 mW
+to each macro. The SRAM clocks are not gated, so the Liberty share holds.
+
+::
+
+   SRAM band       16 x 3 mW                    = 48 mW
+   one cluster     12 mW / (51.44 um x 84 um)   = 2.8 W/mm2
+   whole band      48 mW / (225.18 um x 84 um)  = 2.5 W/mm2
+   per VDD bump    40 um x 40 um x 2.8 W/mm2    = 4.4 mW
+
+The band is the densest part of the block, so it sets the grid. Modelling
+each bump as a pad over the straps, rather than as one point, matters at this
+density.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Item
+     - Budget
+     - Basis
+   * - period
+     - 1000 ps
+     - SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 30 ps, hold 8 ps
+   * - logic per stage
+     - about 700 ps
+     - 1000 - 30 uncertainty - 80 skew - about 100 clock-to-output and
+       setup - about 70 derate on the data and clock paths, between distant
+       registers
+   * - count update
+     - one stage
+     - 32-way AND-OR, 5-bit increment, compare with 16 and write-back, with
+       the one-hot precomputed in the broadcast register
+   * - SRAM read
+     - about 240 ps
+     - 218 ps clock to data in the typical-only view, derated by 10%, then
+       a register beside the macro
+   * - SRAM inputs
+     - 50 ps setup and hold
+     - register beside the macro and hold buffers in the channel
+   * - primitive ports
+     - 520 ps inside
+     - 1000 - 450 outside - 30
+   * - list ports
+     - 470 ps inside
+     - 1000 - 500 outside - 30
+   * - trace and flush ports
+     - 420 ps inside
+     - 1000 - 550 outside - 30
+   * - AXI4-Lite ports
+     - 970 ps inside
+     - 2000 - 1000 outside - 30, against ``s_axi_aclk``
+   * - test ports
+     - 50% of the period
+     - each way
+   * - clock insertion
+     - 350 ps, 420 ps
+     - ``clk``, ``axi_clk``, skew 80 ps
+   * - cells
+     - about 50,000
+     - HOLD_DEPTH is set within 4 to 12 to come nearest, and the sustained
+       rate is measured at that depth
+   * - SLVT
+     - at most 28% of cells
+     -
+   * - sustained rate
+     - at least 0.75 primitives per cycle
+     - the sustained workload of the verification plan
+   * - static IR drop
+     - 3% per rail
+     - SRAMs at 3 mW each
+
+Every figure that rests on the SRAM's typical-only view is an estimate.
+
+Test
+====
+
+Every register is a scan flip-flop (SDFH) except the reset synchronizers'.
+The flip-flops are swapped for scan cells after the floorplan and stitched by
+location after global placement into eight chains (``scan_in[7:0]`` to
+``scan_out[7:0]``).
+
+- The ``axi_clk`` registers form a chain of their own, so no chain passes
+  between ``clk`` and ``axi_clk``.
+- A lockup latch (``DLLx1``) is placed wherever a chain hop cannot be closed
+  by hold repair.
+- No chain ends on a synchronizer's first stage.
+- Every clock gate has its test enable on ``scan_en``, so in shift every
+  register, the ``axi_clk`` ones included, is clocked by ``clk``.
+
+Shift runs at 100 MHz (``clk`` at 10 ns) with ``scan_en`` and ``test_mode``
+high. The flow's constraints leave both free, so that the flow times the
+shift paths through the clock gates and repairs their hold. The sign-off
+modes hold them by case analysis.
+
+Before synthesis we estimate about 9,000 flip-flops, most of them in the four
+groups. That gives seven ``clk`` chains of about 1,300 and one short
+``axi_clk`` chain.
