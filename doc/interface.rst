@@ -1,0 +1,539 @@
+=======================
+Jeannette-BIN interface
+=======================
+
+The block (module ``jeannette_bin``) has four interfaces: the primitive input
+from the geometry front end, the list output to the rasterizer, the
+AXI4-Lite register interface with the trace and flush signals, and the test
+ports. Its behaviour is given in *Jeannette-BIN specification*.
+
+Ports
+=====
+
+The budget is the delay left outside the block, counted from the mean clock
+arrival at the block's registers. Every handshake output goes low the moment
+its domain's reset is asserted, even while the clock is stopped. The core
+reset is ``rst_n`` and the AXI reset is ``s_axi_aresetn``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 7 11 41 18
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - In reset
+     - Budget
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - must run in both resets
+     - 1.0 ns period
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, asserted asynchronously
+     - 
+   * - ``prim_valid``
+     - in
+     - 1
+     - ``clk``
+     - ignored while ``prim_ready`` is low
+     - 450 ps
+   * - ``prim_data``
+     - in
+     - 128
+     - ``clk``
+     - ignored while ``prim_ready`` is low
+     - 450 ps
+   * - ``prim_ready``
+     - out
+     - 1
+     - ``clk``
+     - low at once in core reset, and after it until the control mask lifts
+     - 450 ps
+   * - ``list_valid``
+     - out
+     - 1
+     - ``clk``
+     - low at once in core reset
+     - 500 ps
+   * - ``list_data``
+     - out
+     - 80
+     - ``clk``
+     - not defined while ``list_valid`` is low
+     - 500 ps
+   * - ``list_ready``
+     - in
+     - 1
+     - ``clk``
+     - ignored
+     - 500 ps
+   * - ``s_axi_aclk``
+     - out
+     - 1
+     - 
+     - stops low in core reset (last rising edge no later than the second
+       ``clk`` edge after ``rst_n`` falls), and rises first at the fifth or
+       sixth ``clk`` edge after ``rst_n`` rises
+     - forwarded ``axi_clk``
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - async
+     - AXI reset, active low, asserted asynchronously
+     - 
+   * - ``s_axi_awaddr``, ``s_axi_awvalid``, ``s_axi_wdata``,
+       ``s_axi_wstrb``, ``s_axi_wvalid``, ``s_axi_bready``,
+       ``s_axi_araddr``, ``s_axi_arvalid``, ``s_axi_rready``
+     - in
+     - 12, 1, 32, 4, 1, 1, 12, 1, 1
+     - ``s_axi_aclk``
+     - ignored in AXI reset
+     - 1.0 ns
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+     - out
+     - 1 each
+     - ``s_axi_aclk``
+     - low at once in AXI reset, and low until the register file is out of
+       its synchronous reset. Held with the clock in a core reset alone.
+     - 1.0 ns
+   * - ``s_axi_bvalid``, ``s_axi_rvalid``
+     - out
+     - 1 each
+     - ``s_axi_aclk``
+     - low at once in AXI reset. Held with the clock in a core reset alone.
+     - 1.0 ns
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``s_axi_aclk``
+     - not defined while ``s_axi_rvalid`` is low
+     - 1.0 ns
+   * - ``s_axi_bresp``, ``s_axi_rresp``
+     - out
+     - 2 each
+     - 
+     - constant OKAY (0)
+     - 
+   * - ``trace_data``
+     - out
+     - 32
+     - ``clk``
+     - zero from the second ``clk`` edge of a core reset. Not defined at
+       power-up until the register file has been reset.
+     - 550 ps
+   * - ``flush_req``
+     - out
+     - 1
+     - ``clk``
+     - low from the second ``clk`` edge of a core reset
+     - 550 ps
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - held low in functional use
+     - 50% of period
+   * - ``test_mode``
+     - in
+     - 1
+     - 
+     - held low in functional use
+     - 50% of period
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk``
+     - chain inputs, read only in shift
+     - 50% of period
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk``
+     - chain outputs, tied low in the RTL until the chains are stitched
+     - 50% of period
+
+Every digital input is driven as by a ``BUFx4_ASAP7_75t_R`` and every output
+drives 10 fF. There are no AWPROT or ARPROT ports, since the block ignores
+protection.
+
+``prim_valid``/``prim_ready`` and ``list_valid``/``list_ready`` follow the
+usual valid/ready rules. A transfer happens on a ``clk`` edge where both are
+high. ``list_data`` stays stable while ``list_valid`` is high and
+``list_ready`` is low. ``prim_ready`` is high only when ENABLE is set, the
+control mask has lifted, and there is no pass-end stall, flush freeze, drain
+or back-pressure from setup.
+
+Primitive word
+==============
+
+.. list-table:: ``prim_data[127:0]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - x0, signed 12.4 fixed point
+   * - 31:16
+     - y0
+   * - 47:32
+     - x1
+   * - 63:48
+     - y1
+   * - 79:64
+     - x2
+   * - 95:80
+     - y2
+   * - 119:96
+     - primitive index
+   * - 127:120
+     - flags. Bit 127 (flag 7) marks the last primitive of a pass.
+
+The other flags are carried into the record unchanged.
+
+Entry record
+============
+
+.. list-table:: Entry record, 64 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23:0
+     - primitive index
+   * - 31:24
+     - flags as received, flag 7 included
+   * - 36:32
+     - cx0, tile-local whole pixels
+   * - 41:37
+     - cx1
+   * - 46:42
+     - cy0
+   * - 51:47
+     - cy1
+   * - 63:52
+     - zero
+
+The clip limits are inclusive and follow the rules in *Jeannette-BIN
+specification*, section Setup.
+
+List beat
+=========
+
+.. list-table:: ``list_data[79:0]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:0
+     - entry record
+   * - 70:64
+     - tile number, y * 16 + x
+   * - 73:71
+     - sub-bin. 0 is the whole tile, 4 to 7 are quadrants 0 to 3.
+   * - 74
+     - last in list
+   * - 75
+     - last in pass
+   * - 76
+     - flush. The beat belongs to a flush drain, which sends a partial pass.
+   * - 79:77
+     - zero
+
+A drain with no entry sends one marker beat with a zero record, tile 0,
+sub-bin 0, last-in-list 0, last-in-pass 1 and the flush bit of its drain.
+
+Register map
+============
+
+The registers sit on AXI4-Lite with 12-bit byte addresses and 32-bit data,
+clocked by ``s_axi_aclk``. The slave accepts one write and one read at a
+time. Every response is OKAY. A byte whose ``s_axi_wstrb`` bit is low keeps
+its value, and a command bit in such a byte is not issued. Unlisted addresses
+and bits read as zero and ignore writes.
+
+The control registers are reset by the AXI reset. The counters and STATUS
+are core state and are reset by the core reset. Every counter is 32 bits
+wide and wraps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 7 14 8 8 37
+
+   * - Address
+     - Register
+     - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - CONTROL
+     - 0
+     - ENABLE
+     - RW
+     - 0
+     - the input may take primitives
+   * - 
+     - 
+     - 1
+     - FLUSH
+     - W
+     - 0
+     - writing 1 issues the flush command. Reads 0.
+   * - 0x004
+     - STATUS
+     - 0
+     - BUSY
+     - RO
+     - 0
+     - a primitive, beat, queue entry or split is in flight
+   * - 
+     - 
+     - 1
+     - DRAINING
+     - RO
+     - 0
+     - a drain runs
+   * - 
+     - 
+     - 2
+     - FLUSH_REQ
+     - RO
+     - 0
+     - value of ``flush_req``
+   * - 
+     - 
+     - 3
+     - PASS_END_PENDING
+     - RO
+     - 0
+     - an end-of-pass primitive was accepted and its drain has not ended
+   * - 
+     - 
+     - 15:8
+     - CAUSE
+     - RO
+     - 0
+     - flush causes of group g: bit 8 + 2g sub-bin full, bit 9 + 2g pool
+       full
+   * - 0x008
+     - TRACE_SELECT
+     - 1:0
+     - GROUP
+     - RW
+     - 0
+     - group shown on the trace port
+   * - 
+     - 
+     - 4
+     - ENABLE
+     - RW
+     - 0
+     - trace on. ``trace_data`` is zero while it is 0.
+   * - 
+     - 
+     - 8
+     - SPARE
+     - RW
+     - 0
+     - read back only, drives nothing
+   * - 0x00C
+     - COUNTER_CLEAR
+     - 0
+     - CLEAR
+     - W
+     - 0
+     - writing 1 clears every counter. Reads 0.
+   * - 0x010
+     - PRIMS_ACCEPTED
+     - 31:0
+     - 
+     - RO
+     - 0
+     - primitives accepted on the input
+   * - 0x014
+     - PRIMS_CULLED
+     - 31:0
+     - 
+     - RO
+     - 0
+     - primitives culled
+   * - 0x018
+     - APPENDS
+     - 31:0
+     - 
+     - RO
+     - 0
+     - tile appends taken by the groups from the broadcast
+   * - 0x01C
+     - SPLITS
+     - 31:0
+     - 
+     - RO
+     - 0
+     - splits started
+   * - 0x020
+     - FLUSH_REQUESTS
+     - 31:0
+     - 
+     - RO
+     - 0
+     - rising edges of ``flush_req``
+   * - 0x024
+     - DRAINED_ENTRIES
+     - 31:0
+     - 
+     - RO
+     - 0
+     - list beats sent, marker beats excluded
+   * - 0x028
+     - INPUT_STALLS
+     - 31:0
+     - 
+     - RO
+     - 0
+     - ``clk`` cycles out of core reset with ``prim_valid`` high and
+       ``prim_ready`` low
+   * - 0x02C
+     - IGNORED_FLUSHES
+     - 31:0
+     - 
+     - RO
+     - 0
+     - FLUSH commands that the core saw and did not take
+
+After each core reset the core treats ENABLE as 0 and drops FLUSH and
+COUNTER_CLEAR commands, without counting them, until three ``axi_clk`` edges
+have passed and the register file is out of its synchronous reset.
+
+Trace word
+==========
+
+``trace_data`` is registered on ``clk`` and shows the group selected by
+TRACE_SELECT.GROUP while TRACE_SELECT.ENABLE is 1. It is zero otherwise.
+
+.. list-table:: ``trace_data[31:0]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - append valid (count update active)
+   * - 5:1
+     - local tile
+   * - 10:6
+     - count after the update
+   * - 12:11
+     - mode. 0 primary, 1 split pending, 2 split.
+   * - 13
+     - split engine busy
+   * - 14
+     - hold queue not empty
+   * - 15
+     - stall (this group's credit stops the stepper)
+   * - 17:16
+     - flush cause. Bit 16 sub-bin full, bit 17 pool full.
+   * - 19:18
+     - selected group number
+   * - 20
+     - drain running
+   * - 21
+     - ``flush_req``
+   * - 22
+     - pass-end pending
+   * - 31:23
+     - zero
+
+Requests that meet
+==================
+
+Where two requests can meet on one address or resource, the outcome is as
+below. Where the table says the order is free, the testbench must accept
+either order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - AXI read and write of one register in the same ``axi_clk`` cycle
+     - the read returns the value from before the write
+   * - write address and write data accepted in different cycles
+     - the order is free. The write takes effect once both are accepted.
+   * - a second write or read while one is outstanding
+     - not accepted (its ready stays low) until the response of the first
+       has been taken
+   * - counter event and read of that counter in one cycle
+     - the read returns the value from before the event
+   * - counter event and COUNTER_CLEAR in one ``clk`` cycle
+     - the clear wins and the event is not counted
+   * - COUNTER_CLEAR and a counter read in one ``axi_clk`` cycle
+     - the read returns the value from before the clear
+   * - FLUSH while ``flush_req`` is low
+     - ignored, and IGNORED_FLUSHES counts it
+   * - FLUSH in the ``clk`` cycle in which ``flush_req`` rises
+     - taken when ``flush_req`` is high on the port in the ``clk`` cycle in
+       which the core takes the command
+   * - FLUSH during a drain, normal or flush
+     - ignored and counted
+   * - FLUSH twice, the second before the first flush drain has ended
+     - the second is ignored and counted
+   * - FLUSH and the start of a normal drain
+     - cannot meet. ``flush_req`` high means some group's head is blocked,
+       and that group cannot have reached its pass-end token.
+   * - FLUSH with an end-of-pass primitive in setup or the stepper
+     - the token is frozen with the rest. The flush drain does not lift the
+       pass-end stall, and the token's own drain follows later.
+   * - FLUSH or COUNTER_CLEAR while the controls are masked after a core reset
+     - dropped and not counted
+   * - ENABLE cleared while primitives are in flight
+     - the input stops taking primitives. Work already accepted completes.
+   * - two appends to one tile in consecutive cycles
+     - no stall. Both are written, in order.
+   * - append to a tile that has an entry in the hold queue
+     - it enters the queue behind that entry
+   * - append and split-engine read on one list bank
+     - the append wins and the read waits
+   * - hold-queue head and split-engine write on one pool bank
+     - the split-engine write wins and the head waits
+   * - pool-bound append when the queue is empty but its banks are busy
+     - it enters the queue
+   * - broadcast append and hold-queue head for the count update
+     - the broadcast append wins and the head waits
+   * - ``list_ready`` low with a drain running
+     - the drain stops without loss, and ``list_data`` holds. The drain,
+       and the input stall with it, last longer.
+   * - ``list_ready`` low with no drain running
+     - no effect
+   * - ``prim_valid`` high during the pass-end stall, a flush freeze or a
+       drain
+     - not accepted
+   * - TRACE_SELECT written while the trace runs
+     - the trace word switches to the new selection within a few cycles.
+       The exact cycle is free.
+   * - core reset during an AXI transfer
+     - ``s_axi_aclk`` stops, so both ends pause, and the transfer completes
+       after the release. A command that reaches the core while the
+       controls are masked is dropped.
+   * - core reset during a drain
+     - the drain is abandoned and ``list_valid`` falls at once. The lists
+       are lost, and the rasterizer must discard the partial pass.
+   * - AXI reset during an AXI transfer
+     - the transfer is dropped, and the ready and valid outputs fall at
+       once. The master must be reset by the same signal.
+   * - AXI reset while the core bins or drains
+     - ENABLE returns to 0, so the input stops. Accepted work and a running
+       drain complete, and the counters keep their values.
+   * - both resets together
+     - the core reset acts at once. The AXI reset takes effect from the
+       first ``axi_clk`` edge after the core reset ends.
+   * - access in the first ``axi_clk`` cycle after the AXI reset ends
+     - not accepted until the register file is out of its synchronous
+       reset. The master holds its valid signals until then.
