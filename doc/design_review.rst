@@ -1,0 +1,174 @@
+===========================
+Jeannette-BIN design review
+===========================
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pins against the floorplan, budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Each
+finding below was shown with a failing case, and the plan was fixed before
+any RTL was written. Findings 1 to 12 come from the first review and 13 to 17
+from a second reading of the plan against the requirements.
+
+Bench runs are named by their ``test`` plusarg. The Murphi models run with
+``make model`` and are described in the protocol models notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - ``prim_ready`` stays high after an end-of-pass primitive, so the next
+       pass's primitives land in the same lists and the drain never starts.
+       A culled last primitive never ends its pass.
+     - serious
+     - ``prim_ready`` falls after an end-of-pass primitive until the drain
+       ends. The flag travels as a pass-end token to every group, culled or
+       not.
+     - test=passes (back-to-back passes, a pass ending on a culled
+       primitive, an empty pass)
+   * - 2
+     - A flush drain reads a tile's count while an append to it is still in
+       setup, or drains a half-written split. A second FLUSH restarts the
+       drain.
+     - serious
+     - FLUSH is taken only while ``flush_req`` is high and no drain runs.
+       The drain waits until issued beats have landed, every split engine is
+       idle and every queue is empty or blocked at its head.
+     - test=overflow (a flush at every cycle offset after ``flush_req``,
+       one mid-split, FLUSH twice), make model
+   * - 3
+     - With a split-pending tile taking one append a cycle, the windows
+       already in flight arrive at a full hold queue and are lost.
+     - serious
+     - Credit flow control. The stepper issues only while every group has
+       more than three free entries, so the usable depth is HOLD_DEPTH - 3.
+     - test=split with a no-drop assertion, tests/run_depths.sh at
+       HOLD_DEPTH 4 and 12, make model
+   * - 4
+     - A head held for a full pool waits for its tile to become split. The
+       flush returns the tile to primary, so the head never leaves and the
+       block deadlocks.
+     - serious
+     - The head leaves when its tile is not split pending. A primary tile's
+       head goes through the count update like a new append.
+     - test=overflow (held appends, a flush and further appends to the same
+       tile), make model
+   * - 5
+     - Full-screen appends to two split tiles of one group on consecutive
+       cycles put two writes on one pool bank in one cycle.
+     - serious
+     - Every pool-bound append goes through the hold queue and bypasses it
+       only when the queue is empty and its banks are free. A four-quadrant
+       write takes two cycles.
+     - test=split (the back-to-back case), with the SRAM model asserting
+       one access per cycle, test=random (seeds 1 and 2)
+   * - 6
+     - The platform's SRAM model ORs a write into the old word, so a second
+       pass reads a mix of both records and four-state simulation never
+       leaves X.
+     - serious for simulation
+     - Our own overwriting model of ``fakeram_256x64`` is named as the
+       macro's model in every simulation.
+     - test=passes (two passes over the same addresses with different
+       records), make check-xreset
+   * - 7
+     - A read response is pending when both resets assert. The core reset
+       stops ``axi_clk``, so ``s_axi_rvalid`` stays high and the master
+       takes a stale beat. ``prim_ready`` and ``list_valid`` outlive the
+       reset by a cycle.
+     - serious
+     - Every handshake output is gated by its domain's asynchronously
+       asserted synchronizer output.
+     - test=resets (each reset alone and both together in mid-traffic, an
+       access right after each), make check-xreset
+   * - 8
+     - With ``scan_en`` held at 1 the timer passes no edge through the clock
+       gate, so the divided-clock registers are untimed in shift and their
+       chain hops get no hold repair.
+     - moderate
+     - The ``axi_clk`` registers form a chain of their own, and the flow's
+       constraints leave ``scan_en`` and ``test_mode`` free.
+     - sign-off timing in the ``shift`` mode, make check-scan
+   * - 9
+     - The SRAM band draws about 2.5 W/mm2. With one source point per bump
+       the drop in a cluster scales to about 5%, the M6 and M8 straps never
+       cross, and the SRAM power would be counted twice.
+     - serious
+     - Bumps are modelled as 16 um pads over the M9 straps on a 40 um grid
+       for each rail, strap layers alternate direction, and each SRAM adds
+       0.2 mW to its Liberty figure.
+     - sign-off power grid and IR checks
+   * - 10
+     - A hand-built trunk leaves the gated branches unbalanced, and the
+       design has over 200 clock gates.
+     - serious
+     - The tree builder builds the whole tree, steered by wire layers, LVT
+       clock cells, a wide-spacing rule and the SRAM clock-pin handling.
+     - make check-clock (350 ps, 420 ps, 80 ps), sign-off clock checks
+   * - 11
+     - A 14 um channel leaves row segments too short for taps, and about
+       8,000 channel cells would sit untapped.
+     - moderate
+     - Channels are at least 18 um wide, taps are scripted into every row
+       segment, and narrower gaps get hard blockages.
+     - early sign-off tap rule in CI, make check-floorplan, sign-off
+       placement check
+   * - 12
+     - The outline figures in the plan give 55.5%, not 54%.
+     - minor
+     - The outline is derived from the measured synthesis area and snapped
+       to the site and row grid.
+     - make check-floorplan (utilization at RTL freeze)
+   * - 13
+     - A flush is granted while group 0's head is blocked and its credit is
+       used up. The drain waits for the stepper to empty, and the stepper
+       waits for credit, so the block hangs.
+     - serious
+     - A granted flush freezes input, setup and stepper with their contents.
+       The drain starts once issued beats have landed and the groups are
+       settled, and the frozen windows resume after it.
+     - test=overflow (HOLD_DEPTH 8, a blocked head with four appends
+       behind it and a large primitive mid-walk), make model
+   * - 14
+     - A flush drain lifts the pass-end stall while the token still waits
+       behind a blocked head, so the next pass's primitives are drained as
+       part of the old pass.
+     - serious
+     - Only the drain started by the pass's own token lifts the stall. A
+       flush drain leaves it in place.
+     - test=overflow (a flush with the token held), test=passes, make model
+   * - 15
+     - ``s_axi_aresetn`` alone falls inside the setup window of a register
+       that captures a FLUSH write, and the core samples the late value in
+       the next ``clk`` cycle. The input stops while the drain misses the
+       command.
+     - serious
+     - Registers are reset from a copy stage that is synchronous on
+       assertion as well as release. The asynchronous assertion only gates
+       ports, and the minimum reset lengths allow for the extra stage.
+     - test=resets (the AXI reset in each ``clk`` cycle of an ``axi_clk``
+       cycle during a FLUSH write), sign-off crossing check, make
+       check-xreset
+   * - 16
+     - After power-up the core runs for two ``clk`` edges on control
+       registers that have never been reset, so a random ENABLE can take
+       primitives and a random FLUSH is counted.
+     - serious
+     - After each core reset the core masks the controls and holds
+       ``prim_ready`` low until three ``axi_clk`` edges have passed and the
+       register file is out of reset.
+     - test=resets from a random start state, make check-xreset
+   * - 17
+     - The trace and flush outputs would have only 70 ps left if the 350 ps
+       insertion counted against their 420 ps.
+     - none
+     - Does not hold, because the port budgets count from the mean clock
+       arrival at the block's registers, not from the ``clk`` pin. Port
+       registers stay near the mean arrival, beside their pins, with only
+       the reset gate after them.
+     - sign-off output slack and port-register skew, make check-clock
