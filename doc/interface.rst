@@ -124,8 +124,8 @@ reset is ``rst_n`` and the AXI reset is ``s_axi_aresetn``.
      - out
      - 32
      - ``clk``
-     - zero from the second ``clk`` edge of a core reset. Not defined at
-       power-up until the register file has been reset.
+     - zero from the second ``clk`` edge of a core reset until the control
+       mask lifts
      - 550 ps
    * - ``flush_req``
      - out
@@ -253,7 +253,8 @@ Register map
 
 The registers sit on AXI4-Lite with 12-bit byte addresses and 32-bit data,
 clocked by ``s_axi_aclk``. The slave accepts one write and one read at a
-time. Every response is OKAY. A byte whose ``s_axi_wstrb`` bit is low keeps
+time. Registers are decoded by word, so address bits 1:0 are ignored. Every
+response is OKAY. A byte whose ``s_axi_wstrb`` bit is low keeps
 its value, and a command bit in such a byte is not issued. Unlisted addresses
 and bits read as zero and ignore writes.
 
@@ -408,7 +409,8 @@ wide and wraps.
      - 0
      - FLUSH commands that the core saw and did not take
 
-After each core reset the core treats ENABLE as 0 and drops FLUSH and
+After each core reset the core treats ENABLE and TRACE_SELECT.ENABLE as 0
+and drops FLUSH and
 COUNTER_CLEAR commands, without counting them, until three ``axi_clk`` edges
 have passed and the register file is out of its synchronous reset.
 

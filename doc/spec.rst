@@ -349,20 +349,25 @@ Reset structure
 Each domain has a ``binner_reset_sync``: ``u_core_reset`` on ``clk`` for
 ``rst_n`` and ``u_axi_reset`` on ``axi_clk`` for ``s_axi_aresetn``.
 
-- Two flip-flops with asynchronous assertion and synchronous release give
-  ``port_enable``. It gates the handshake outputs of its domain and falls the
-  moment the reset is asserted, even while the clock is stopped.
+- Two flip-flops with asynchronous assertion synchronize the release.
+- A port-enable register, also asserted asynchronously, gives
+  ``port_enable``. It gates the handshake outputs of its domain, so they fall
+  the moment the reset is asserted, even while the clock is stopped.
 - A copy stage clocked in the same domain, with no asynchronous reset, gives
   ``reset``. It is asserted and released on a clock edge, and every other
   register of the domain has it as a synchronous reset. ASAP7 scan
   flip-flops have no reset pin.
+- ``port_enable`` and ``reset`` release on the same edge, the third after
+  the reset port rises, so no port offers a transfer while the registers
+  behind it are still in reset.
 - In ``test_mode`` the reset port drives both outputs directly.
 
 No register outside the synchronizer sees the asynchronous assertion, so no
 register can sample a reset edge inside its setup window.
 
-After each core reset the core masks the register-file controls (ENABLE taken
-as 0, FLUSH and COUNTER_CLEAR dropped without being counted) and holds
+After each core reset the core masks the register-file controls (ENABLE and
+TRACE_SELECT.ENABLE taken as 0, FLUSH and COUNTER_CLEAR dropped without being
+counted) and holds
 ``prim_ready`` low until three ``axi_clk`` edges have passed and the register
 file is out of its own synchronous reset. Without this mask the core would
 run, for up to two ``clk`` edges, on controls that were never reset.
