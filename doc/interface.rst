@@ -10,8 +10,9 @@ ports. Its behaviour is given in *Jeannette-BIN specification*.
 Ports
 =====
 
-The budget is the delay left outside the block, counted from the mean clock
-arrival at the block's registers. Every handshake output goes low the moment
+The budget is the delay left outside the block. It counts from the mean
+clock arrival at the block's registers, and for the ``s_axi_*`` ports from
+the ``s_axi_aclk`` pin. Every handshake output goes low the moment
 its domain's reset is asserted, even while the clock is stopped. The core
 reset is ``rst_n`` and the AXI reset is ``s_axi_aresetn``.
 
