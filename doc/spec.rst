@@ -367,9 +367,8 @@ register can sample a reset edge inside its setup window.
 
 After each core reset the core masks the register-file controls (ENABLE and
 TRACE_SELECT.ENABLE taken as 0, FLUSH and COUNTER_CLEAR dropped without being
-counted) and holds
-``prim_ready`` low until three ``axi_clk`` edges have passed and the register
-file is out of its own synchronous reset. Without this mask the core would
+counted) and holds ``prim_ready`` low until three ``axi_clk`` edges have
+passed and the register file is out of its own synchronous reset. Without this mask the core would
 run, for up to two ``clk`` edges, on controls that were never reset.
 
 Minimum reset length
