@@ -1,0 +1,38 @@
+source flow/libraries.tcl
+read_db $::env(LAYOUT_DIR)/floorplan.odb
+read_sdc $::env(FLOW_SDC)
+source flow/parasitics.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# FIRST PLACEMENT
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+source flow/scan_stitch.tcl
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+write_db $::env(LAYOUT_DIR)/global_place.odb
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+buffer_ports
+repair_design
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout capacitance slew}
+
+write_db $::env(LAYOUT_DIR)/place.odb
+write_def $::env(LAYOUT_DIR)/place.def
+write_verilog $::env(LAYOUT_DIR)/place.v
