@@ -1,0 +1,375 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+UTILIZATION_TOLERANCE = 0.005  # snapping to sites and rows moves the core by far less
+MIN_ROW_PIECE = 10.0  # um of row between halos below which a gap in the SRAM band must be blocked
+TOP_SIGNAL_LAYER = 7
+BUFFER_MASTERS = re.compile(r"^(BUF|INV|HB)")
+
+
+class DefError(Exception):
+    pass
+
+
+def read_config(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^export\s+(\w+)\s*\??=\s*(.*)$", line)
+        if match and "$" not in match.group(2):
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def make_variable(config, name):
+    if name not in config:
+        raise DefError(f"{name} is not set in the flow configuration")
+    return config[name]
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^(MACRO|SITE)\s+(\S+)(.*?)^END\s+\2", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(3))
+            if size:
+                sizes[match.group(2)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
+    if not match:
+        raise DefError(f"no {name} section")
+    return [entry.strip() for entry in match.group(1).split(";") if entry.strip().startswith("-")]
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "blockages": [], "routed_layers": set()}
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
+    die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    if not units or not die:
+        raise DefError(f"{path}: no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    design["die"] = [int(value) / scale for value in die.groups()]
+
+    for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(\d+)\s+(\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M):
+        x, y, count, step = (int(value) for value in match.groups())
+        design["rows"].append((x / scale, y / scale, (x + count * step) / scale))
+    if not design["rows"]:
+        raise DefError(f"{path}: no rows")
+
+    for entry in section(text, "COMPONENTS"):
+        match = re.match(r"-\s+(\S+)\s+(\S+)(?:.*?\+\s+(PLACED|FIXED|FIRM|COVER|UNPLACED)\s*(?:\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+))?)?", entry, re.S)
+        if not match:
+            raise DefError(f"{path}: unread component: {entry[:80]}")
+        name, master, status, x, y, orient = match.groups()
+        halo = re.search(r"\+\s+HALO\s+(?:SOFT\s+)?(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", entry)
+        design["components"][unescape(name)] = {
+            "master": master,
+            "status": status,
+            "x": int(x) / scale if x else None,
+            "y": int(y) / scale if y else None,
+            "orient": orient,
+            "halo": [int(value) / scale for value in halo.groups()] if halo else None,
+        }
+
+    for entry in section(text, "PINS"):
+        name = re.match(r"-\s+(\S+)", entry).group(1)
+        if "+ SPECIAL" in entry or "USE POWER" in entry or "USE GROUND" in entry:
+            continue
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+        placed = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if not layer or not placed:
+            raise DefError(f"{path}: pin {unescape(name)} has no layer or position")
+        design["pins"][unescape(name)] = {
+            "layer": layer.group(1),
+            "x": int(placed.group(1)) / scale,
+            "y": int(placed.group(2)) / scale,
+        }
+
+    for entry in section(text, "NETS"):
+        name = unescape(re.match(r"-\s+(\S+)", entry).group(1))
+        connections = [(unescape(owner), unescape(pin)) for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+                       if not re.match(r"-?\d+$", owner)]
+        design["nets"][name] = connections
+        for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry):
+            design["routed_layers"].add(layer)
+
+    match = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END\s+BLOCKAGES", text, re.S | re.M)
+    if match:
+        for box in re.findall(r"-\s+PLACEMENT.*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", match.group(1)):
+            design["blockages"].append([int(value) / scale for value in box])
+    return design
+
+
+def layer_number(layer):
+    match = re.match(r"M(\d+)$", layer)
+    return int(match.group(1)) if match else None
+
+
+class Report:
+    def __init__(self):
+        self.misses = 0
+
+    def check(self, ok, text):
+        print(f"{'PASS' if ok else 'FAIL'} {text}")
+        if not ok:
+            self.misses += 1
+
+
+def core_box(design):
+    rows = design["rows"]
+    return (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[1] for row in rows))
+
+
+def check_utilization(report, design, sizes, config):
+    left, bottom, right, top_row = core_box(design)
+    row_height = sizes["asap7sc7p5t"][1]
+    top = top_row + row_height
+    core_area = (right - left) * (top - bottom)
+    cell_area = 0.0
+    macro_area = 0.0
+    for name, component in design["components"].items():
+        if component["master"] not in sizes:
+            raise DefError(f"no LEF size for {component['master']}")
+        width, height = sizes[component["master"]]
+        if component["master"].startswith("fakeram"):
+            macro_area += width * height
+        elif not component["master"].startswith("TAPCELL"):
+            cell_area += width * height
+    target = float(make_variable(config, "CORE_UTILIZATION"))
+    utilization = (cell_area + macro_area) / core_area
+    report.check(target == 0.54, f"utilization target {target:.2f} (the specification's 0.54)")
+    report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                 f"floorplan utilization {100 * utilization:.2f} % = ({cell_area:.1f} + {macro_area:.1f}) / {core_area:.1f} um2, "
+                 f"target {100 * target:.1f} % +/- {100 * UTILIZATION_TOLERANCE:.1f}")
+    aspect = (right - left) / (top - bottom)
+    report.check(abs(aspect - float(make_variable(config, "CORE_ASPECT"))) < 0.01,
+                 f"core {right - left:.3f} x {top - bottom:.3f} um, aspect {aspect:.3f}")
+
+
+def check_macros(report, design, sizes, config):
+    left, bottom, right, top_row = core_box(design)
+    site_width, row_height = sizes["asap7sc7p5t"]
+    top = top_row + row_height
+    halo = float(make_variable(config, "MACRO_HALO"))
+    channel = float(make_variable(config, "SRAM_CHANNEL"))
+    macros = {name: component for name, component in design["components"].items()
+              if component["master"].startswith("fakeram")}
+    report.check(len(macros) == 16, f"{len(macros)} SRAM macros")
+    for name, macro in sorted(macros.items()):
+        width, height = sizes[macro["master"]]
+        misses = []
+        if macro["status"] not in ("FIXED", "FIRM"):
+            misses.append(f"status {macro['status']}")
+        if macro["orient"] not in ("N", "FN"):
+            misses.append(f"orientation {macro['orient']}")
+        if macro["halo"] is None or min(macro["halo"]) < halo - 1e-6:
+            misses.append(f"halo {macro['halo']}")
+        if abs(round((macro["x"] - left) / site_width) * site_width - (macro["x"] - left)) > 1e-4:
+            misses.append("off the site grid")
+        if abs(round((macro["y"] - bottom) / row_height) * row_height - (macro["y"] - bottom)) > 1e-4:
+            misses.append("off the row grid")
+        for row_x0, row_y, row_x1 in design["rows"]:
+            if (row_x0 < macro["x"] + width + halo - 1e-6 and row_x1 > macro["x"] - halo + 1e-6 and
+                    row_y < macro["y"] + height + halo - 1e-6 and row_y + row_height > macro["y"] - halo + 1e-6):
+                misses.append(f"row at y {row_y:.3f} inside the halo")
+                break
+        orient = {"N": "R0", "FN": "MY"}.get(macro["orient"], macro["orient"])
+        report.check(not misses, f"macro {name} at ({macro['x']:.3f}, {macro['y']:.3f}) {orient}" +
+                     (": " + ", ".join(misses) if misses else ""))
+
+    # clusters: two columns facing a channel, the upper row flush with the north edge
+    for group in range(4):
+        found = {}
+        for name, macro in macros.items():
+            match = re.search(rf"u_group{group}[./]u_(list|pool)([01])[./]u_macro$", name)
+            if match:
+                found[match.group(1) + match.group(2)] = macro
+        if len(found) != 4:
+            report.check(False, f"group {group} has {len(found)} SRAMs found by name")
+            continue
+        width, height = sizes[found["list0"]["master"]]
+        west = found["pool0"]
+        east = found["pool1"]
+        gap = east["x"] - (west["x"] + width)
+        report.check(west["orient"] == "FN" and east["orient"] == "N" and gap >= channel - 1e-6,
+                     f"group {group} channel {gap:.3f} um between a mirrored west and an unmirrored east column")
+        report.check(top - (west["y"] + height) < row_height and top - (east["y"] + height) < row_height,
+                     f"group {group} pools within one row of the north core edge")
+
+    by_row = {}
+    for macro in macros.values():
+        by_row.setdefault(round(macro["y"], 3), []).append(macro)
+    for row_y, row in sorted(by_row.items()):
+        row.sort(key=lambda macro: macro["x"])
+        width, height = sizes[row[0]["master"]]
+        edges = [(macro["x"], macro["x"] + width) for macro in row]
+        gaps = [(edges[i][1], edges[i + 1][0]) for i in range(len(edges) - 1)] + [(edges[-1][1], right)]
+        for gap_left, gap_right in gaps:
+            if gap_right - gap_left <= 1e-6 or gap_right - gap_left >= 2 * halo + MIN_ROW_PIECE:
+                continue
+            covered = any(box[0] <= gap_left + 1e-6 and box[2] >= gap_right - 1e-6 and
+                          box[1] <= row_y + 1e-6 and box[3] >= row_y + height - 1e-6 for box in design["blockages"])
+            report.check(covered, f"gap x {gap_left:.3f} to {gap_right:.3f} at y {row_y:.3f} closed by a placement blockage")
+
+
+def edge_of(pin, die):
+    x0, y0, x1, y1 = die
+    for edge, distance in (("west", pin["x"] - x0), ("east", x1 - pin["x"]), ("south", pin["y"] - y0), ("north", y1 - pin["y"])):
+        if abs(distance) < 0.5:
+            return edge
+    return "inside"
+
+
+def bit_of(name):
+    match = re.match(r"^(.*)\[(\d+)\]$", name)
+    return (match.group(1), int(match.group(2))) if match else (name, None)
+
+
+def check_pins(report, design):
+    die = design["die"]
+    sides = {"prim_": "west", "list_": "east"}
+    misplaced = []
+    buses = {}
+    for name, pin in design["pins"].items():
+        edge = edge_of(pin, die)
+        wanted = next((side for prefix, side in sides.items() if name.startswith(prefix)), "south")
+        if edge != wanted:
+            misplaced.append(f"{name} on {edge}")
+        base, bit = bit_of(name)
+        if bit is not None:
+            buses.setdefault(base, []).append((bit, pin["x"] if edge in ("south", "north") else pin["y"]))
+        number = layer_number(pin["layer"])
+        if number is None or number > TOP_SIGNAL_LAYER:
+            misplaced.append(f"{name} on layer {pin['layer']}")
+    report.check(not misplaced, f"{len(design['pins'])} signal pins on their edges" +
+                 (": " + ", ".join(misplaced[:10]) if misplaced else ""))
+    unordered = []
+    for base, bits in sorted(buses.items()):
+        positions = [position for bit, position in sorted(bits)]
+        steps = [b - a for a, b in zip(positions, positions[1:])]
+        if not (all(step > 0 for step in steps) or all(step < 0 for step in steps)):
+            unordered.append(base)
+    report.check(not unordered, f"{len(buses)} buses in bit order" + (": " + ", ".join(unordered) if unordered else ""))
+    clock = design["pins"].get("clk")
+    report.check(clock is not None and edge_of(clock, die) == "south" and clock["x"] - die[0] < 10.0,
+                 f"clk at the west end of the south edge ({clock['x']:.3f}, {clock['y']:.3f})" if clock else "clk pin missing")
+
+
+def check_chains(report, design, config):
+    loads = {}
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for owner, pin in connections:
+            loads.setdefault(net, []).append((owner, pin))
+            drivers[(owner, pin)] = net
+    components = design["components"]
+    output_pin = {"SDFH": "QN", "DLL": "Q", "BUF": "Y", "INV": "Y", "HB": "Y"}
+
+    def output_net(name):
+        master = components[name]["master"]
+        pin = next(pin for prefix, pin in output_pin.items() if master.startswith(prefix))
+        return drivers.get((name, pin))
+
+    def next_stage(net, chain):
+        # follow buffers and inverters that repair put on the scan path
+        found = []
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for owner, pin in loads.get(current, []):
+                if owner == "PIN" and pin == f"scan_out[{chain}]":
+                    found.append(("out", None))
+                elif owner in components:
+                    master = components[owner]["master"]
+                    if master.startswith("SDFH") and pin == "SI":
+                        found.append(("flop", owner))
+                    elif master.startswith("DLL") and owner.startswith("scan_lockup"):
+                        found.append(("latch", owner))
+                    elif BUFFER_MASTERS.match(master) and pin == "A":
+                        stack.append(output_net(owner))
+        return found
+
+    chain_count = int(make_variable(config, "SCAN_CHAINS"))
+    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    chained = set()
+    for chain in range(chain_count):
+        net = drivers.get(("PIN", f"scan_in[{chain}]"))
+        flops = []
+        problem = None
+        while problem is None:
+            stages = next_stage(net, chain)
+            if len(stages) != 1:
+                problem = f"{len(stages)} scan loads after {flops[-1] if flops else 'scan_in'}"
+                break
+            kind, name = stages[0]
+            if kind == "out":
+                break
+            if name in chained:
+                problem = f"{name} met twice"
+                break
+            if kind == "flop":
+                flops.append(name)
+            chained.add(name)
+            net = output_net(name)
+        report.check(problem is None and flops, f"chain {chain}: scan_in[{chain}] to scan_out[{chain}] through {len(flops)} flops" +
+                     (f": {problem}" if problem else ""))
+    missing = scan_flops - chained
+    report.check(not missing, f"{len(scan_flops)} scan flops, {len(missing)} outside the chains" +
+                 (": " + ", ".join(sorted(missing)[:5]) if missing else ""))
+    plain = [name for name, component in components.items() if re.match(r"^DFFHQN", component["master"])]
+    report.check(not plain, f"{len(plain)} flops without scan left" + (": " + ", ".join(plain[:5]) if plain else ""))
+
+
+def check_layers(report, design, config):
+    for name in ("SIGNAL_LAYERS", "CLOCK_LAYERS"):
+        top = layer_number(make_variable(config, name).split("-")[-1])
+        report.check(top is not None and top <= TOP_SIGNAL_LAYER, f"{name} {config[name]} end at M{TOP_SIGNAL_LAYER} or below")
+    high = sorted(layer for layer in design["routed_layers"] if (layer_number(layer) or 0) > TOP_SIGNAL_LAYER)
+    report.check(not high, f"signal wiring on {', '.join(sorted(design['routed_layers'])) or 'no layer yet'}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold the floorplan and placed DEFs to the floorplan and scan targets.")
+    parser.add_argument("--floorplan", required=True, help="DEF written after the floorplan")
+    parser.add_argument("--placed", required=True, help="DEF written after placement or later")
+    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
+    args = parser.parse_args()
+    report = Report()
+    try:
+        config = read_config(args.config)
+        sizes = read_lef_sizes(args.lef)
+        if "asap7sc7p5t" not in sizes:
+            raise DefError("no asap7sc7p5t site in the LEFs")
+        floorplan = read_def(args.floorplan)
+        placed = read_def(args.placed)
+        check_utilization(report, floorplan, sizes, config)
+        check_macros(report, placed, sizes, config)
+        check_pins(report, placed)
+        check_chains(report, placed, config)
+        check_layers(report, placed, config)
+    except (OSError, DefError, KeyError, ValueError) as error:
+        print(f"FAIL the check could not run: {error}")
+        return 1
+    print(f"{report.misses} misses")
+    return 1 if report.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
