@@ -1,0 +1,66 @@
+TOP = jeannette_bin
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+NLDM = $(PLATFORM_DIR)/lib/NLDM
+CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,\
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(NLDM)/fakeram_256x64.lib
+
+.PHONY: all
+all: gds
+
+# CONTENT STAMPS
+# A stamp file is rewritten only when the content of its inputs, or the output of its command,
+# changes. Rules that depend on it therefore rerun after an edit, but not after a fresh checkout
+# or a touch that leaves the content as it was.
+STAMP_DIR = build/stamps
+stamp = $(STAMP_DIR)/$(1).sha
+
+define content_stamp
+$(STAMP_DIR)/$(1).sha: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@{ sha256sum $(2) && $(or $(3),true); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# STAGES
+include tools/synth.mk
+-include tools/layout.mk
+include tools/equiv.mk
+include tools/sim.mk
+
+LAYOUT_DIR ?= build/layout
+PLACED_DEF ?= $(LAYOUT_DIR)/place.def
+PLACED_NETLIST ?= $(LAYOUT_DIR)/place.v
+
+# CHECKS
+-include flow/checks.mk
+-include tb/checks.mk
+-include murphi/model.mk
+
+.PHONY: check-vt
+check-vt: $(SYNTH_NETLIST)
+	python3 scripts/cell_report.py $(or $(wildcard $(LAYOUT_DIR)/final.v),$(SYNTH_NETLIST)) \
+	  --liberty $(CELL_LIBERTY) --slvt-max 28
+
+# SIGN-OFF
+.PHONY: bench early signoff
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+signoff: gds check-vt check-floorplan check-clock check-scan check-xreset
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+
+# CI
+.PHONY: ci
+ci:
+	bash scripts/ci_steps.sh
