@@ -54,13 +54,19 @@ check-vt: $(SYNTH_NETLIST)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
 
-early: $(PLACED_DEF)
+early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 signoff: gds check-vt check-floorplan check-clock check-scan check-xreset
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # CI
-.PHONY: ci
+# Mutants join the checks once the bench passes, and coverage once the RTL is frozen.
+CI_CHECKS = lock,design,bench
+
+.PHONY: ci ci-signoff
 ci:
 	bash scripts/ci_steps.sh
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci
