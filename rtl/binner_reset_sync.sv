@@ -1,0 +1,46 @@
+// Reset synchronizer with asynchronous assertion and a synchronous copy for the domain's registers.
+module binner_reset_sync #(
+  parameter int PORTS = 1
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             test_mode,
+  output logic [PORTS-1:0] port_enable,
+  output logic             reset
+);
+
+  logic [1:0]       sync;
+  logic [PORTS-1:0] enable;
+  logic             copy;
+
+  // SYNCHRONIZER
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      sync <= 2'b00;
+    end else begin
+      sync <= {sync[0], 1'b1};
+    end
+  end
+
+  // The port enables release on the same edge as the copy, so that no port offers a transfer
+  // while the registers behind it are still in reset. One flop per port group keeps them near their pins.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      enable <= '0;
+    end else begin
+      enable <= {PORTS{sync[1]}};
+    end
+  end
+
+  // SYNCHRONOUS COPY
+  // No asynchronous reset here: the copy asserts and releases on clock edges only, so the
+  // registers it resets never see an asynchronous change on their D inputs.
+  always_ff @(posedge clk) begin
+    copy <= ~sync[1];
+  end
+
+  // TEST BYPASS
+  assign port_enable = test_mode ? {PORTS{reset_n}} : enable;
+  assign reset = test_mode ? ~reset_n : copy;
+
+endmodule
