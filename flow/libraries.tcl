@@ -8,3 +8,10 @@ foreach lib $::env(FAST_LIBS) {
 }
 
 set_thread_count $::env(THREADS)
+
+# Hooks hold what a particular tool adds to a stage, and stay out of the flow scripts.
+proc run_hook {name} {
+  if {[info exists ::env(HOOK_DIR)] && [file exists $::env(HOOK_DIR)/$name.tcl]} {
+    uplevel #0 [list source $::env(HOOK_DIR)/$name.tcl]
+  }
+}

@@ -36,7 +36,10 @@ set upper_y [expr {$core_top - $sram_pitch_y}]
 set lower_y [expr {$upper_y - $sram_pitch_y}]
 set band_bottom $lower_y
 
+# Clusters stand back to back, but the macros cover M4 wholly, and two such wide shapes
+# need a spacing of at least 72 nm between them, so a gap of 0.1 um is kept.
 set channel $::env(SRAM_CHANNEL)
+set back_gap 0.1
 set cluster_west $core_left
 set clusters {}
 foreach group {0 1 2 3} {
@@ -48,11 +51,11 @@ foreach group {0 1 2 3} {
 
   # Lists in the lower row, next to the group logic, and pools above them. The west
   # column is mirrored so that both columns face their pins into the channel.
-  place_macro -macro_name [[dict get $srams $group list0] getName] -location [list $west_x $lower_y] -orientation MY -exact
-  place_macro -macro_name [[dict get $srams $group list1] getName] -location [list $east_x $lower_y] -orientation R0 -exact
-  place_macro -macro_name [[dict get $srams $group pool0] getName] -location [list $west_x $upper_y] -orientation MY -exact
-  place_macro -macro_name [[dict get $srams $group pool1] getName] -location [list $east_x $upper_y] -orientation R0 -exact
-  set cluster_west $cluster_east
+  place_macro -macro_name [[dict get $srams $group list0] getName] -location [list $west_x $lower_y] -orientation MY
+  place_macro -macro_name [[dict get $srams $group list1] getName] -location [list $east_x $lower_y] -orientation R0
+  place_macro -macro_name [[dict get $srams $group pool0] getName] -location [list $west_x $upper_y] -orientation MY
+  place_macro -macro_name [[dict get $srams $group pool1] getName] -location [list $east_x $upper_y] -orientation R0
+  set cluster_west [expr {$cluster_east + $back_gap}]
 }
 if {$cluster_west > $core_right} {
   error "the SRAM band needs [format %.3f [expr {$cluster_west - $core_left}]] um, the core is [format %.3f [expr {$core_right - $core_left}]] um wide"

@@ -1,0 +1,135 @@
+source flow/libraries.tcl
+read_db $::env(LAYOUT_DIR)/place.odb
+read_sdc $::env(FLOW_SDC)
+source flow/parasitics.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# LVT CLOCK GATES
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^(ICGx[0-9a-zA-Z]+_ASAP7_75t_)(R|SL)$} $master_name -> stem flavour]} {
+    $inst swapMaster [$db findMaster ${stem}L]
+  }
+}
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
+# registers. Their clock pins are taken off here and hung on the register tree afterwards.
+set sram_clocks [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    dict set sram_clocks $inst [$pin getNet]
+    $pin disconnect
+  }
+}
+
+# TREE
+set cts_options [list -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) 0] \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr none]
+run_hook cts_options
+clock_tree_synthesis {*}$cts_options
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM joins the leaf net of its own clock, with no gate between, whose registers lie
+# nearest its clock pin.
+proc tree_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+  }
+  if {$sinks > 0} {
+    lappend leaves [list $net [tree_source $net] [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]]
+  }
+}
+dict for {inst original} $sram_clocks {
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf net source x y
+    if {[$source getName] ne [$original getName]} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of [$original getName] for [$inst getName]"
+  }
+  $pin connect $best
+  puts "SRAM [$inst getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its registers"
+}
+
+# UPPER LEVELS
+# Nets between tree cells get double width and spacing; the leaf nets keep the default rule.
+create_ndr -name clock_double -width {M4:M7 *2} -spacing {M4:M7 *2}
+set upper_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([$master isBlock] || [$master isSequential])} {
+      set leaf 1
+    }
+  }
+  if {!$leaf} {
+    assign_ndr -ndr clock_double -net [$net getName]
+    incr upper_nets
+  }
+}
+puts "CTS $upper_nets upper clock nets on the double rule"
+
+# TIMING WITH THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout capacitance slew}
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1
+
+write_db $::env(LAYOUT_DIR)/cts.odb
