@@ -1,0 +1,1 @@
+lappend cts_options -max_skew $::env(CTS_MAX_SKEW)
