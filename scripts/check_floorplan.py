@@ -40,6 +40,27 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_macro_pins(paths, layer):
+    pins = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for macro in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            centers = []
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\S+", macro.group(2), re.S | re.M):
+                if "USE SIGNAL" not in pin.group(2):
+                    continue
+                rect = re.search(rf"LAYER\s+{layer}\s*;\s*RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", pin.group(2))
+                if rect:
+                    centers.append((float(rect.group(2)) + float(rect.group(4))) / 2)
+            if centers:
+                pins[macro.group(1)] = centers
+    return pins
+
+
+def on_track(value, tracks):
+    return any(abs(round((value - start) / step) * step - (value - start)) < 1e-4 for start, step in tracks)
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -53,13 +74,17 @@ def section(text, name):
 
 def read_def(path):
     text = Path(path).read_text()
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "blockages": [], "routed_layers": set()}
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "blockages": [], "routed_layers": set(), "tracks": {}}
     units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
     die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
     if not units or not die:
         raise DefError(f"{path}: no UNITS or DIEAREA")
     scale = float(units.group(1))
     design["die"] = [int(value) / scale for value in die.groups()]
+
+    for match in re.finditer(r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+\d+\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", text, re.M):
+        axis, start, step, layer = match.groups()
+        design["tracks"].setdefault((axis, layer), []).append((int(start) / scale, int(step) / scale))
 
     for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(\d+)\s+(\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M):
         x, y, count, step = (int(value) for value in match.groups())
@@ -158,7 +183,7 @@ def check_utilization(report, design, sizes, config):
                  f"core {right - left:.3f} x {top - bottom:.3f} um, aspect {aspect:.3f}")
 
 
-def check_macros(report, design, sizes, config):
+def check_macros(report, design, sizes, macro_pins, config):
     left, bottom, right, top_row = core_box(design)
     site_width, row_height = sizes["asap7sc7p5t"]
     top = top_row + row_height
@@ -178,8 +203,10 @@ def check_macros(report, design, sizes, config):
             misses.append(f"halo {macro['halo']}")
         if abs(round((macro["x"] - left) / site_width) * site_width - (macro["x"] - left)) > 1e-4:
             misses.append("off the site grid")
-        if abs(round((macro["y"] - bottom) / row_height) * row_height - (macro["y"] - bottom)) > 1e-4:
-            misses.append("off the row grid")
+        off_track = [center for center in macro_pins.get(macro["master"], [])
+                     if not on_track(macro["y"] + center, design["tracks"].get(("Y", "M4"), []))]
+        if off_track or macro["master"] not in macro_pins:
+            misses.append(f"{len(off_track)} M4 pins off the tracks")
         for row_x0, row_y, row_x1 in design["rows"]:
             if (row_x0 < macro["x"] + width + halo - 1e-6 and row_x1 > macro["x"] - halo + 1e-6 and
                     row_y < macro["y"] + height + halo - 1e-6 and row_y + row_height > macro["y"] - halo + 1e-6):
@@ -360,7 +387,7 @@ def main():
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
         check_utilization(report, floorplan, sizes, config)
-        check_macros(report, placed, sizes, config)
+        check_macros(report, placed, sizes, read_macro_pins(args.lef, "M4"), config)
         check_pins(report, placed)
         check_chains(report, placed, config)
         check_layers(report, placed, config)
