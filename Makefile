@@ -49,6 +49,14 @@ check-vt: $(SYNTH_NETLIST)
 	python3 scripts/cell_report.py $(or $(wildcard $(LAYOUT_DIR)/final.v),$(SYNTH_NETLIST)) \
 	  --liberty $(CELL_LIBERTY) --slvt-max 28
 
+# POWER SOURCES
+# The grid script places the bumps over the M9 straps of the outline it is given. Sign-off reads
+# them from a committed copy, which this rule refreshes after the outline changes.
+.PHONY: bumps
+bumps: floorplan
+	{ echo "# Written by 'make bumps' from the bump map of flow/grid.tcl; it follows the outline."; \
+	  cat $(LAYOUT_DIR)/bumps.toml; } > signoff/$(TOP).bumps.toml
+
 # SIGN-OFF
 .PHONY: bench early signoff
 bench:
