@@ -56,7 +56,8 @@ module binner_drain
   localparam int INFO_DEPTH = 8;
   localparam int INFO_POINTER_WIDTH = $clog2(INFO_DEPTH);
   localparam int INFO_COUNT_WIDTH = $clog2(INFO_DEPTH + 1);
-  localparam int OUTPUT_DEPTH = 6;
+  localparam int OUTPUT_DEPTH = 8;
+  localparam int OUTPUT_POINTER_WIDTH = $clog2(OUTPUT_DEPTH);
   localparam int BEAT_CAPACITY = OUTPUT_DEPTH + 1;
 
   typedef enum logic [2:0] {
@@ -235,9 +236,9 @@ module binner_drain
     info_stage_tile <= {info_stage_tile[INFO_STAGES-2:0], info_next};
   end
 
-  assign info_all_done = info_all_issued & ~(|info_stage_valid);
-
   // INFO ANSWER
+  // The answer is registered beside the drain before it is sorted, because it comes from
+  // registers across the die.
   logic [TILE_WIDTH-1:0]    answer_tile;
   logic [1:0]               answer_group;
   logic                     answer_valid;
@@ -247,14 +248,26 @@ module binner_drain
   logic [SLOT_WIDTH-1:0]    answer_slot;
   logic                     answer_empty;
 
-  assign answer_tile = info_stage_tile[INFO_STAGES-1];
-  assign answer_group = {answer_tile[4], answer_tile[0]};
-  assign answer_valid = info_stage_valid[INFO_STAGES-1];
-  assign answer_split = info_split[answer_group];
-  assign answer_count = info_count[answer_group];
-  assign answer_subbin_count = info_subbin_count[answer_group];
-  assign answer_slot = info_slot[answer_group];
+  assign answer_group = {info_stage_tile[INFO_STAGES-1][4], info_stage_tile[INFO_STAGES-1][0]};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= info_stage_valid[INFO_STAGES-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_tile <= info_stage_tile[INFO_STAGES-1];
+    answer_split <= info_split[answer_group];
+    answer_count <= info_count[answer_group];
+    answer_subbin_count <= info_subbin_count[answer_group];
+    answer_slot <= info_slot[answer_group];
+  end
+
   assign answer_empty = answer_split ? ~(|answer_subbin_count) : ~(|answer_count);
+  assign info_all_done = info_all_issued & ~(|info_stage_valid) & ~answer_valid;
 
   // INFO QUEUE
   logic [INFO_DEPTH-1:0][INFO_WIDTH-1:0] info_queue;
@@ -293,30 +306,44 @@ module binner_drain
     end
   end
 
-  // CURRENT TILE
+  // INFO HEAD
   logic [TILE_WIDTH-1:0]    head_tile;
   logic                     head_split;
   logic [COUNT_WIDTH-1:0]   head_count;
   logic [4*COUNT_WIDTH-1:0] head_subbin_count;
   logic [SLOT_WIDTH-1:0]    head_slot;
   logic                     head_valid;
+  logic [1:0]               head_first_quadrant;
 
   assign {head_tile, head_split, head_count, head_subbin_count, head_slot} = info_queue[info_read_pointer];
   assign head_valid = info_queue_count != '0;
 
+  always_comb begin
+    head_first_quadrant = 2'd3;
+    for (int q = 3; q >= 0; q--) begin
+      if (head_subbin_count[q * COUNT_WIDTH +: COUNT_WIDTH] != '0) begin
+        head_first_quadrant = 2'(q);
+      end
+    end
+  end
+
+  // CURRENT TILE
+  // The tile being read sits in its own registers, loaded from the info queue, so that the
+  // queue's read multiplexer stays off the issue path. A primary tile keeps its count as quadrant 0.
+  logic                                current_valid;
+  logic [TILE_WIDTH-1:0]               current_tile;
+  logic                                current_split;
+  logic [SLOT_WIDTH-1:0]               current_slot;
+  logic [3:0][COUNT_WIDTH-1:0]         current_count;
+  logic [3:0]                          current_nonempty;
+  logic [1:0]                          current_quadrant;
+  logic [3:0]                          current_entry;
+
   // READ WALK
-  // A split tile sends its non-empty quadrants in order. The walk holds the last beat of a tile
-  // until it is known whether another tile follows, so that last-in-pass can go with it.
-  logic                   walk_started;
-  logic [1:0]             walk_quadrant;
-  logic [3:0]             walk_entry;
-  logic [1:0]             quadrant;
-  logic [3:0]             entry;
-  logic [3:0]             quadrant_nonempty;
-  logic [1:0]             first_quadrant;
+  // The walk holds the last beat of a tile until it is known whether another tile follows,
+  // so that last-in-pass can go with it.
   logic                   later_quadrant;
   logic [1:0]             next_quadrant;
-  logic [COUNT_WIDTH-1:0] list_count;
   logic                   last_in_list;
   logic                   last_of_tile;
   logic                   tiles_follow;
@@ -327,52 +354,44 @@ module binner_drain
   logic                   beat_credit;
   logic                   issue_read;
   logic                   issue_marker;
+  logic                   issue_beat;
+  logic                   load;
 
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      quadrant_nonempty[q] = head_subbin_count[q * COUNT_WIDTH +: COUNT_WIDTH] != '0;
-    end
-
-    first_quadrant = 2'd3;
-    for (int q = 3; q >= 0; q--) begin
-      if (quadrant_nonempty[q]) begin
-        first_quadrant = 2'(q);
-      end
-    end
-
-    quadrant = walk_started ? walk_quadrant : (head_split ? first_quadrant : 2'd0);
-    entry = walk_started ? walk_entry : 4'd0;
-
     later_quadrant = 1'b0;
     next_quadrant = 2'd3;
     for (int q = 3; q >= 0; q--) begin
-      if (q > quadrant && quadrant_nonempty[q]) begin
+      if (q > current_quadrant && current_nonempty[q]) begin
         later_quadrant = 1'b1;
         next_quadrant = 2'(q);
       end
     end
-
-    list_count = head_split ? head_subbin_count[quadrant * COUNT_WIDTH +: COUNT_WIDTH] : head_count;
   end
 
-  assign last_in_list = {1'b0, entry} == list_count - COUNT_WIDTH'(1);
-  assign last_of_tile = last_in_list & ~(head_split & later_quadrant);
-  assign tiles_follow = info_queue_count > INFO_COUNT_WIDTH'(1);
-  assign tiles_end = (info_queue_count == INFO_COUNT_WIDTH'(1)) & info_all_done;
+  assign last_in_list = ({1'b0, current_entry} + COUNT_WIDTH'(1)) == current_count[current_quadrant];
+  assign last_of_tile = last_in_list & ~later_quadrant;
+  assign tiles_follow = head_valid;
+  assign tiles_end = ~head_valid & info_all_done;
   assign beat_credit = beats_outstanding < 4'(BEAT_CAPACITY);
 
-  assign issue_read = running & ~pass_issued & head_valid & beat_credit & (~last_of_tile | tiles_follow | tiles_end);
-  assign issue_marker = running & ~pass_issued & ~any_issued & info_all_done & ~head_valid & beat_credit;
-  assign info_pop = issue_read & last_of_tile;
+  assign issue_read = running & ~pass_issued & current_valid & beat_credit & (~last_of_tile | tiles_follow | tiles_end);
+  assign issue_marker = running & ~pass_issued & ~any_issued & ~current_valid & tiles_end & beat_credit;
+  assign issue_beat = issue_read | issue_marker;
+  assign load = running & head_valid & (~current_valid | (issue_read & last_of_tile));
+  assign info_pop = load;
 
   always_ff @(posedge clk) begin
     if (reset || !running) begin
-      walk_started <= 1'b0;
+      current_valid <= 1'b0;
       pass_issued <= 1'b0;
       any_issued <= 1'b0;
     end else begin
+      if (load) begin
+        current_valid <= 1'b1;
+      end else if (issue_read && last_of_tile) begin
+        current_valid <= 1'b0;
+      end
       if (issue_read) begin
-        walk_started <= ~last_of_tile;
         any_issued <= 1'b1;
       end
       if ((issue_read && last_of_tile && tiles_end) || issue_marker) begin
@@ -382,38 +401,53 @@ module binner_drain
   end
 
   always_ff @(posedge clk) begin
-    if (issue_read) begin
-      if (last_in_list) begin
-        walk_quadrant <= next_quadrant;
-        walk_entry <= 4'd0;
+    if (load) begin
+      current_tile <= head_tile;
+      current_split <= head_split;
+      current_slot <= head_slot;
+      current_entry <= 4'd0;
+      if (head_split) begin
+        current_count <= head_subbin_count;
+        current_quadrant <= head_first_quadrant;
+        for (int q = 0; q < 4; q++) begin
+          current_nonempty[q] <= head_subbin_count[q * COUNT_WIDTH +: COUNT_WIDTH] != '0;
+        end
       end else begin
-        walk_quadrant <= quadrant;
-        walk_entry <= entry + 4'd1;
+        current_count <= {{3 * COUNT_WIDTH{1'b0}}, head_count};
+        current_quadrant <= 2'd0;
+        current_nonempty <= 4'b0001;
+      end
+    end else if (issue_read) begin
+      if (last_in_list) begin
+        current_quadrant <= next_quadrant;
+        current_entry <= 4'd0;
+      end else begin
+        current_entry <= current_entry + 4'd1;
       end
     end
   end
 
   // READ REQUEST
-  logic [1:0] head_group;
-  logic [4:0] head_local;
+  logic [1:0] current_group;
+  logic [4:0] current_local;
 
-  assign head_group = {head_tile[4], head_tile[0]};
-  assign head_local = {head_tile[6:5], head_tile[3:1]};
+  assign current_group = {current_tile[4], current_tile[0]};
+  assign current_local = {current_tile[6:5], current_tile[3:1]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_valid <= '0;
     end else begin
       for (int g = 0; g < GROUP_COUNT; g++) begin
-        read_valid[g] <= issue_read & (head_group == 2'(g));
+        read_valid[g] <= issue_read & (current_group == 2'(g));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    read_pool <= head_split;
-    read_bank <= head_split ? (quadrant[0] ^ quadrant[1]) : entry[0];
-    read_address <= head_split ? {head_slot, quadrant[1], entry} : {head_local, entry[3:1]};
+    read_pool <= current_split;
+    read_bank <= current_split ? (current_quadrant[0] ^ current_quadrant[1]) : current_entry[0];
+    read_address <= current_split ? {current_slot, current_quadrant[1], current_entry} : {current_local, current_entry[3:1]};
   end
 
   // READ TAGS
@@ -435,18 +469,18 @@ module binner_drain
 
   always_comb begin
     tag_new.marker = issue_marker;
-    tag_new.group = issue_marker ? 2'd0 : head_group;
+    tag_new.group = issue_marker ? 2'd0 : current_group;
     tag_new.last_in_pass = issue_marker | (last_of_tile & tiles_end);
     tag_new.last_in_list = ~issue_marker & last_in_list;
-    tag_new.subbin = (issue_marker || !head_split) ? SUBBIN_WHOLE : (SUBBIN_QUADRANT0 | {1'b0, quadrant});
-    tag_new.tile = issue_marker ? '0 : head_tile;
+    tag_new.subbin = (issue_marker || !current_split) ? SUBBIN_WHOLE : (SUBBIN_QUADRANT0 | {1'b0, current_quadrant});
+    tag_new.tile = issue_marker ? '0 : current_tile;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[READ_STAGES-2:0], issue_read | issue_marker};
+      tag_valid <= {tag_valid[READ_STAGES-2:0], issue_beat};
     end
   end
 
@@ -466,17 +500,19 @@ module binner_drain
   assign beat = {3'b000, flush_drain, tag_done.last_in_pass, tag_done.last_in_list, tag_done.subbin, tag_done.tile, record};
 
   // OUTPUT QUEUE
+  // list_ready arrives late in the cycle, so every register that depends on it has both of its
+  // next values prepared and list_ready only selects between them.
   logic [OUTPUT_DEPTH-1:0][LIST_WIDTH-1:0] output_queue;
-  logic [2:0] output_write_pointer;
-  logic [2:0] output_read_pointer;
-  logic [2:0] output_count;
-  logic       output_load;
-  logic       output_pop;
-  logic       sent;
+  logic [OUTPUT_POINTER_WIDTH-1:0] output_write_pointer;
+  logic [OUTPUT_POINTER_WIDTH-1:0] output_read_pointer;
+  logic [OUTPUT_POINTER_WIDTH:0]   output_count;
+  logic                            output_nonempty;
+  logic                            pop_waiting;
+  logic                            sent;
 
+  assign output_nonempty = output_count != '0;
+  assign pop_waiting = ~list_valid & output_nonempty;
   assign sent = list_valid & list_ready;
-  assign output_load = ~list_valid | list_ready;
-  assign output_pop = output_load & (output_count != 3'd0);
 
   always_ff @(posedge clk) begin
     if (capture) begin
@@ -491,14 +527,16 @@ module binner_drain
       output_count <= '0;
       beats_outstanding <= '0;
     end else begin
-      if (capture) begin
-        output_write_pointer <= (output_write_pointer == 3'(OUTPUT_DEPTH - 1)) ? 3'd0 : output_write_pointer + 3'd1;
+      output_write_pointer <= output_write_pointer + OUTPUT_POINTER_WIDTH'(capture);
+      if (list_ready) begin
+        output_read_pointer <= output_read_pointer + OUTPUT_POINTER_WIDTH'(output_nonempty);
+        output_count <= output_count + (OUTPUT_POINTER_WIDTH + 1)'(capture) - (OUTPUT_POINTER_WIDTH + 1)'(output_nonempty);
+        beats_outstanding <= beats_outstanding + 4'(issue_beat) - 4'(list_valid);
+      end else begin
+        output_read_pointer <= output_read_pointer + OUTPUT_POINTER_WIDTH'(pop_waiting);
+        output_count <= output_count + (OUTPUT_POINTER_WIDTH + 1)'(capture) - (OUTPUT_POINTER_WIDTH + 1)'(pop_waiting);
+        beats_outstanding <= beats_outstanding + 4'(issue_beat);
       end
-      if (output_pop) begin
-        output_read_pointer <= (output_read_pointer == 3'(OUTPUT_DEPTH - 1)) ? 3'd0 : output_read_pointer + 3'd1;
-      end
-      output_count <= output_count + 3'(capture) - 3'(output_pop);
-      beats_outstanding <= beats_outstanding + 4'(issue_read | issue_marker) - 4'(sent);
     end
   end
 
@@ -506,13 +544,13 @@ module binner_drain
   always_ff @(posedge clk) begin
     if (reset) begin
       list_valid <= 1'b0;
-    end else if (output_load) begin
-      list_valid <= output_count != 3'd0;
+    end else begin
+      list_valid <= output_nonempty | (list_valid & ~list_ready);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_pop) begin
+    if (list_ready || !list_valid) begin
       list_data <= output_queue[output_read_pointer];
     end
   end
@@ -530,7 +568,7 @@ module binner_drain
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!reset && answer_valid) begin
+    if (!reset && info_stage_valid[INFO_STAGES-1]) begin
       assert (info_ready_valid[answer_group]);
     end
     if (!reset && capture && !tag_done.marker) begin
