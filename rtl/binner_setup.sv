@@ -24,6 +24,8 @@ module binner_setup
   output logic [CLIP_WIDTH-1:0]  out_last_cx1,    // cx1 in the last tile column, 31 in the others
   output logic [CLIP_WIDTH-1:0]  out_first_cy0,
   output logic [CLIP_WIDTH-1:0]  out_last_cy1,
+  output logic                   out_single_column, // tile range one or two columns wide
+  output logic                   out_single_row,
   output logic                   busy
 );
 
@@ -163,6 +165,12 @@ module binner_setup
   assign last_cx1 = xmax_right ? 5'd31 : box_xmax[4:0];
   assign last_cy1 = ymax_below ? 5'd31 : box_ymax[4:0];
 
+  logic [3:0] columns;
+  logic [2:0] rows;
+
+  assign columns = tile_x1 - tile_x0;
+  assign rows = tile_y1 - tile_y0;
+
   // STAGE 2 REGISTER
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -186,6 +194,8 @@ module binner_setup
       out_last_cx1 <= last_cx1;
       out_first_cy0 <= first_cy0;
       out_last_cy1 <= last_cy1;
+      out_single_column <= columns < 4'd2;
+      out_single_row <= rows < 3'd2;
     end
   end
 

@@ -20,6 +20,8 @@ module binner_stepper
   input  logic [CLIP_WIDTH-1:0]                      in_last_cx1,
   input  logic [CLIP_WIDTH-1:0]                      in_first_cy0,
   input  logic [CLIP_WIDTH-1:0]                      in_last_cy1,
+  input  logic                                       in_single_column,
+  input  logic                                       in_single_row,
   output logic                                       hold,
 
   // CREDIT
@@ -44,6 +46,8 @@ module binner_stepper
   logic       token_due;        // windows done, pass-end token still to go
   logic [3:0] walk_x;
   logic [2:0] walk_y;
+  logic       column_last;      // the window after the first reaches tx1
+  logic       row_last;         // the window after the first reaches ty1
 
   // CREDIT
   logic credit_ok;
@@ -58,17 +62,19 @@ module binner_stepper
   end
 
   // WINDOW ORIGIN
+  // The last-column and last-row flags are prepared one window ahead, so that the end of a
+  // primitive, which stalls the whole front end, is known from registers.
   logic [3:0] origin_x;
   logic [2:0] origin_y;
-  logic [4:0] next_x;
-  logic [3:0] next_y;
+  logic       at_column_last;
+  logic       at_row_last;
   logic       last_window;
 
   assign origin_x = first ? in_tile_x0 : walk_x;
   assign origin_y = first ? in_tile_y0 : walk_y;
-  assign next_x = {1'b0, origin_x} + 5'd2;
-  assign next_y = {1'b0, origin_y} + 4'd2;
-  assign last_window = (next_x > {1'b0, in_tile_x1}) && (next_y > {1'b0, in_tile_y1});
+  assign at_column_last = first ? in_single_column : column_last;
+  assign at_row_last = first ? in_single_row : row_last;
+  assign last_window = at_column_last & at_row_last;
 
   // BEAT CHOICE
   logic window_beat;
@@ -112,12 +118,16 @@ module binner_stepper
 
   always_ff @(posedge clk) begin
     if (issue && window_beat) begin
-      if (next_x > {1'b0, in_tile_x1}) begin
+      if (at_column_last) begin
         walk_x <= in_tile_x0;
-        walk_y <= next_y[2:0];
+        walk_y <= origin_y + 3'd2;
+        column_last <= in_single_column;
+        row_last <= ({1'b0, origin_y} + 4'd4) > {1'b0, in_tile_y1};
       end else begin
-        walk_x <= next_x[3:0];
+        walk_x <= origin_x + 4'd2;
         walk_y <= origin_y;
+        column_last <= ({1'b0, origin_x} + 5'd4) > {1'b0, in_tile_x1};
+        row_last <= at_row_last;
       end
     end
   end

@@ -132,6 +132,8 @@ module jeannette_bin
   logic [CLIP_WIDTH-1:0]  setup_last_cx1;
   logic [CLIP_WIDTH-1:0]  setup_first_cy0;
   logic [CLIP_WIDTH-1:0]  setup_last_cy1;
+  logic                   setup_single_column;
+  logic                   setup_single_row;
   logic                   setup_busy;
 
   binner_setup u_setup (
@@ -153,6 +155,8 @@ module jeannette_bin
     .out_last_cx1  (setup_last_cx1),
     .out_first_cy0 (setup_first_cy0),
     .out_last_cy1  (setup_last_cy1),
+    .out_single_column (setup_single_column),
+    .out_single_row    (setup_single_row),
     .busy          (setup_busy)
   );
 
@@ -185,6 +189,8 @@ module jeannette_bin
     .in_last_cx1      (setup_last_cx1),
     .in_first_cy0     (setup_first_cy0),
     .in_last_cy1      (setup_last_cy1),
+    .in_single_column (setup_single_column),
+    .in_single_row    (setup_single_row),
     .hold             (hold),
     .credit_free      (credit_free),
     .slot_valid       (slot_valid),
