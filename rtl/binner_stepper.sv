@@ -46,8 +46,8 @@ module binner_stepper
   logic       token_due;        // windows done, pass-end token still to go
   logic [3:0] walk_x;
   logic [2:0] walk_y;
-  logic       column_last;      // the window after the first reaches tx1
-  logic       row_last;         // the window after the first reaches ty1
+  logic       column_last;      // walk window lies in the last column
+  logic       row_last;         // walk window lies in the last row
 
   // CREDIT
   logic credit_ok;
