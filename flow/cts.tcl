@@ -33,8 +33,9 @@ run_hook cts_options
 clock_tree_synthesis {*}$cts_options
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM joins the leaf net of its own clock, with no gate between, whose registers lie
-# nearest its clock pin.
+# Each SRAM gets a leaf buffer of its own beside its clock pin, a copy of the nearest leaf
+# buffer of its own ungated clock, fed from the same net, so that it sits at the depth of the
+# registers around it.
 proc tree_source {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -45,48 +46,51 @@ proc tree_source {net} {
   }
 }
 
-set leaves {}
+set leaf_buffers {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
     continue
   }
-  set sum_x 0
-  set sum_y 0
-  set sinks 0
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr sinks
+      lappend leaf_buffers [list [$driver getInst] [tree_source $net]]
+      break
     }
   }
-  if {$sinks > 0} {
-    lappend leaves [list $net [tree_source $net] [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]]
-  }
 }
+set sram_buffers 0
 dict for {inst original} $sram_clocks {
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e18
-  foreach leaf $leaves {
-    lassign $leaf net source x y
+  foreach leaf $leaf_buffers {
+    lassign $leaf buffer source
     if {[$source getName] ne [$original getName]} {
       continue
     }
+    lassign [$buffer getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $buffer
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "no leaf of [$original getName] for [$inst getName]"
+    error "no leaf buffer of [$original getName] for [$inst getName]"
   }
-  $pin connect $best
-  puts "SRAM [$inst getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its registers"
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_[incr sram_buffers]]
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block clknet_sram_$sram_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts "SRAM [$inst getName] on [$buffer getName], beside [$best getName] [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
+detailed_placement
 
 # UPPER LEVELS
 # Nets between tree cells get double width and spacing; the leaf nets keep the default rule.

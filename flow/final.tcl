@@ -26,6 +26,8 @@ write_verilog $::env(LAYOUT_DIR)/final.v
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(LAYOUT_DIR)/final.spef
+read_spef -corner slow $::env(LAYOUT_DIR)/final.spef
+read_spef -corner fast $::env(LAYOUT_DIR)/final.spef
 report_tns
 report_wns
 report_worst_slack -max

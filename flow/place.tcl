@@ -29,9 +29,13 @@ report_design_area
 report_tns
 report_wns
 report_worst_slack -max
-report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout capacitance slew}
+set timing_report $::env(LAYOUT_DIR)/place_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end > $timing_report
+report_checks -path_delay max -corner slow -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+  -group_path_count 20 -endpoint_path_count 1 -format end >> $timing_report
+report_checks -path_delay max -corner slow -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+  -group_path_count 3 -endpoint_path_count 1 -fields {fanout capacitance slew} >> $timing_report
 
 write_db $::env(LAYOUT_DIR)/place.odb
 write_def $::env(LAYOUT_DIR)/place.def

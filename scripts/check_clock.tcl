@@ -12,6 +12,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 unset_timing_derate
 if {[[ord::get_db_block] designIsRouted]} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $::env(CLOCK_DB)]_clock.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
@@ -31,7 +34,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set pin [get_pins [$inst getName]/$pin_name]
     foreach clock [get_property $pin clocks] {
-      dict lappend latencies [get_name $clock] [get_property $pin arrival_max_rise]
+      dict lappend latencies [get_name $clock] [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
     }
   }
 }
@@ -43,9 +46,9 @@ dict for {clock insertion_limit} $limits {
   if {![dict exists $latencies $clock]} {
     error "no register clock pin on $clock"
   }
-  set sorted [lsort -real [dict get $latencies $clock]]
-  set earliest [lindex $sorted 0]
-  set latest [lindex $sorted end]
+  set sorted [lsort -real -index 0 [dict get $latencies $clock]]
+  lassign [lindex $sorted 0] earliest earliest_pin
+  lassign [lindex $sorted end] latest latest_pin
   set skew [expr {$latest - $earliest}]
   set verdict [expr {$latest <= $insertion_limit && $skew <= $skew_limit ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} {
@@ -53,6 +56,7 @@ dict for {clock insertion_limit} $limits {
   }
   puts [format "%s %s insertion %.1f ps (limit %d), earliest %.1f ps, skew %.1f ps (limit %d), %d sinks" \
     $verdict $clock $latest $insertion_limit $earliest $skew $skew_limit [llength $sorted]]
+  puts "  earliest at $earliest_pin, latest at $latest_pin"
 }
 if {$misses > 0} {
   exit 1
