@@ -26,7 +26,7 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place.odb flow/cts.tcl $(HOOK_DIR)/cts_opti
 $(LAYOUT_DIR)/grt.odb: $(LAYOUT_DIR)/cts.odb flow/grt.tcl
 	$(call run_stage,grt)
 
-$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/grt.odb flow/route.tcl
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/grt.odb flow/route.tcl $(HOOK_DIR)/route_repair.tcl
 	$(call run_stage,route)
 
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/route.odb flow/final.tcl
