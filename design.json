@@ -37,7 +37,7 @@
   "model": "model/binner_model.py",
   "macros": ["fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/jeannette_bin.flow.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/jeannette_bin.func.sdc"]},
   "goal": {"figure": "bench_sustained_rate", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
