@@ -22,13 +22,16 @@ module binner_reset_sync #(
     end
   end
 
-  // The port enables release on the same edge as the copy, so that no port offers a transfer
-  // while the registers behind it are still in reset. One flop per port group keeps them near their pins.
+  // PORT ENABLES
+  // One flop per port group, placed near its pins. They release on the same edge as the copy, so
+  // that no port offers a transfer while the registers behind it are still in reset. In test_mode
+  // the reset port clears them directly and they release on the next edge. The bypass sits on D
+  // rather than on the output, so that the handshake ports see a single gate.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       enable <= '0;
     end else begin
-      enable <= {PORTS{sync[1]}};
+      enable <= {PORTS{sync[1] | test_mode}};
     end
   end
 
@@ -40,7 +43,7 @@ module binner_reset_sync #(
   end
 
   // TEST BYPASS
-  assign port_enable = test_mode ? {PORTS{reset_n}} : enable;
+  assign port_enable = enable;
   assign reset = test_mode ? ~reset_n : copy;
 
 endmodule
