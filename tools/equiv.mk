@@ -19,7 +19,7 @@ $(REFERENCE): $(call stamp,reference)
 define run_equiv
 	@rm -rf $(EQUIV_DIR)/$(1) && mkdir -p $(EQUIV_DIR)/$(1)/in
 	@cp $(REFERENCE) $(REFERENCE).boxes $(EQUIV_DIR)/$(1)/in/
-	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/$(1)/in/stages
+	@cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/$(1)/in/hints
 	@python3 scripts/netlist_drop_ports.py $(2) $(EQUIV_DIR)/$(1)/in/net.v --top $(TOP) --port scan_out
 	@sed -e 's|@LIBERTY@|$(liberty_list)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
 	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' tools/equiv.yaml > $(EQUIV_DIR)/$(1)/job.yaml

@@ -34,8 +34,10 @@ read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD
-synthesize -stages $out/stages
-write_netlist $out/$top.synth.v
+# The hints name the inferred clock gates as enables, and hold the stages that guide eqcheck.
+synthesize -stages $out/hints
+write_netlist $out/$top.mapped.v
+write_hints $out/hints
 
 # REPORTS
 report_results > $out/results.txt
