@@ -451,7 +451,6 @@ module binner_drain
   end
 
   // READ TAGS
-  // Tags travel beside the request for the fixed read latency of the groups.
   localparam int READ_STAGES = DRAIN_READ_LATENCY + 1;
 
   typedef struct packed {

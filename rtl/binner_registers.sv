@@ -83,7 +83,6 @@ module binner_registers
   end
 
   // REGISTER FILE
-  // Registers are decoded by word, so address bits 1:0 are ignored.
   logic       write_control;
   logic       write_trace_select;
   logic       write_counter_clear;
