@@ -80,7 +80,7 @@ def main():
     instances = read_instances(args.netlist)
     if not instances:
         sys.exit(f"{args.netlist}: no cell instances found")
-    unknown = sorted(cell for cell in instances if cell not in areas)
+    unknown = sorted(cell for cell in instances if cell not in areas and kind(cell) != "physical")
     if unknown:
         sys.exit(f"{args.netlist}: cells missing from the Liberty files: {' '.join(unknown)}")
 
@@ -95,8 +95,8 @@ def main():
             macro_area += count * areas[cell]
             continue
         kinds[kind(cell)] += count
-        cell_area += count * areas[cell]
         if kind(cell) != "physical":
+            cell_area += count * areas[cell]
             flavours[flavour(cell)] += count
 
     standard = sum(kinds.values()) - kinds["physical"]
@@ -119,7 +119,7 @@ def main():
     for name in ("flops", "latches", "clock gates", "buffers", "inverters", "ties", "physical"):
         print(f"  {name:<32}{kinds[name]}")
     print(f"macros                            {macros}")
-    print(f"standard-cell area                {cell_area:.1f} um2")
+    print(f"standard-cell area (no tap or fill) {cell_area:.1f} um2")
     print(f"macro area                        {macro_area:.1f} um2")
     print("threshold voltage                 " + "  ".join(f"{name} {share:.1f}%" for name, share in shares.items()))
 
