@@ -17,6 +17,7 @@ write_db $::env(LAYOUT_DIR)/global_place.odb
 estimate_parasitics -placement
 buffer_ports
 repair_design
+repair_timing -setup
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 improve_placement
