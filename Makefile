@@ -44,10 +44,12 @@ PLACED_NETLIST ?= $(LAYOUT_DIR)/place.v
 -include tb/checks.mk
 -include murphi/model.mk
 
+# The threshold-voltage share is measured on the latest netlist that the flow has written.
+VT_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/place.v) $(SYNTH_NETLIST))
+
 .PHONY: check-vt
 check-vt: $(SYNTH_NETLIST)
-	python3 scripts/cell_report.py $(or $(wildcard $(LAYOUT_DIR)/final.v),$(SYNTH_NETLIST)) \
-	  --liberty $(CELL_LIBERTY) --slvt-max 28
+	python3 scripts/cell_report.py $(VT_NETLIST) --liberty $(CELL_LIBERTY) --slvt-max 28
 
 # POWER SOURCES
 # The grid script places the bumps over the M9 straps of the outline it is given. Sign-off reads

@@ -29,6 +29,7 @@ step signoff make ci-signoff
 step synth make synth
 step place make place
 step floorplan-check make check-floorplan
+step threshold-voltage make check-vt
 
 # NETLIST AND CONSTRAINTS
 step equiv make equiv
