@@ -11,7 +11,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
-global_route -congestion_report_file $::env(LAYOUT_DIR)/grt_congestion.rpt
+global_route -verbose -congestion_report_file $::env(LAYOUT_DIR)/grt_congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
