@@ -60,18 +60,20 @@ module binner_group
   logic [4:0] subbin_count [POOL_SLOTS][4];
   logic [7:0] slot_free;
   logic       slot_available;
-  logic [2:0] free_slot;
+  logic [2:0] free_slot;                   // lowest free slot, kept ready for the count update
+  logic [7:0] slot_free_after;
+  logic [2:0] next_free_slot;
+
+  assign slot_free_after = slot_free & ~(8'd1 << free_slot);
 
   always_comb begin
-    free_slot = '0;
+    next_free_slot = '0;
     for (int s = POOL_SLOTS - 1; s >= 0; s--) begin
-      if (slot_free[s]) begin
-        free_slot = 3'(s);
+      if (slot_free_after[s]) begin
+        next_free_slot = 3'(s);
       end
     end
   end
-
-  assign slot_available = |slot_free;
 
   // HOLD QUEUE
   // The stage register in front of the queue holds the entry being written. A pool-bound
@@ -115,14 +117,12 @@ module binner_group
   );
 
   // STAGE LOOKUP
-  logic [1:0] stage_mode;
-  logic [2:0] stage_slot;
-  logic [4:0] stage_subbin [4];
+  // The stage keeps its tile as a one-hot and its own copy of the tile's mode and slot, so
+  // that the head's decisions start from registers rather than from a 32-way lookup.
+  logic [1:0]  stage_mode;
+  logic [2:0]  stage_slot;
+  logic [4:0]  stage_subbin [4];
   logic [31:0] stage_onehot;
-
-  assign stage_mode = tile_mode[stage_tile];
-  assign stage_slot = tile_slot[stage_tile];
-  assign stage_onehot = 32'd1 << stage_tile;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -140,6 +140,7 @@ module binner_group
   logic [63:0] update_record;
   logic [4:0]  selected_count;
   logic [1:0]  selected_mode;
+  logic [2:0]  selected_slot;
   logic        queue_match;
   logic        direct;
   logic        list_append;
@@ -157,9 +158,11 @@ module binner_group
   always_comb begin
     selected_count = '0;
     selected_mode = '0;
+    selected_slot = '0;
     for (int i = 0; i < LOCAL_TILES; i++) begin
       selected_count = selected_count | (tile_count[i] & {5{update_onehot[i]}});
       selected_mode = selected_mode | (tile_mode[i] & {2{update_onehot[i]}});
+      selected_slot = selected_slot | (tile_slot[i] & {3{update_onehot[i]}});
     end
   end
 
@@ -233,6 +236,8 @@ module binner_group
         tile_mode[i] <= MODE_PRIMARY;
       end
       slot_free <= '1;
+      free_slot <= '0;
+      slot_available <= 1'b1;
     end else begin
       for (int i = 0; i < LOCAL_TILES; i++) begin
         if (split_start && update_onehot[i]) begin
@@ -242,7 +247,9 @@ module binner_group
         end
       end
       if (split_start) begin
-        slot_free[free_slot] <= 1'b0;
+        slot_free <= slot_free_after;
+        free_slot <= next_free_slot;
+        slot_available <= |slot_free_after;
       end
     end
   end
@@ -385,12 +392,53 @@ module binner_group
     if (load_from_queue) begin
       stage_token <= head_token;
       stage_tile <= head_tile;
+      stage_onehot <= 32'd1 << head_tile;
       stage_record <= head_record;
     end else if (load_from_broadcast) begin
       stage_token <= pass_end_valid;
       stage_tile <= append_tile;
+      stage_onehot <= append_tile_onehot;
       stage_record <= append_record;
     end
+  end
+
+  // A queued tile can change mode only by its own split start, the end of its split or a
+  // drain, so the copy follows those three events.
+  logic [4:0] loaded_tile;
+  logic [1:0] loaded_mode;
+  logic [2:0] loaded_slot;
+  logic       head_split_start;
+
+  assign head_split_start = split_start && !append_valid;
+
+  always_comb begin
+    if (load_from_queue) begin
+      loaded_tile = head_tile;
+      loaded_mode = tile_mode[head_tile];
+      loaded_slot = tile_slot[head_tile];
+    end else if (load_from_broadcast) begin
+      loaded_tile = append_tile;
+      loaded_mode = split_start ? MODE_SPLIT_PENDING : selected_mode;
+      loaded_slot = split_start ? free_slot : selected_slot;
+    end else begin
+      loaded_tile = stage_tile;
+      loaded_mode = head_split_start ? MODE_SPLIT_PENDING : stage_mode;
+      loaded_slot = head_split_start ? free_slot : stage_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || drain_clear) begin
+      stage_mode <= MODE_PRIMARY;
+    end else if (split_done && split_done_tile == loaded_tile) begin
+      stage_mode <= MODE_SPLIT;
+    end else begin
+      stage_mode <= loaded_mode;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_slot <= loaded_slot;
   end
 
   // LIST REQUEST REGISTER
@@ -614,6 +662,10 @@ module binner_group
         else $error("group %0d: split read and append on one list bank", GROUP);
       assert ((split_write_valid & stage_write_valid) == 2'b00)
         else $error("group %0d: split write and queue write on one pool bank", GROUP);
+      assert (!stage_valid || stage_token || stage_mode == tile_mode[stage_tile])
+        else $error("group %0d: stage mode copy differs from the table", GROUP);
+      assert (!stage_valid || stage_token || stage_mode == MODE_PRIMARY || stage_slot == tile_slot[stage_tile])
+        else $error("group %0d: stage slot copy differs from the table", GROUP);
     end
   end
 

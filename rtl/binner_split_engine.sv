@@ -84,7 +84,7 @@ module binner_split_engine
     end
   end
 
-  assign busy = active || job_count != 4'd0;
+  assign busy = active || job_count != 4'd0 || pool_write_valid != 2'b00;
 
   // LIST READS
   // Each bank is read on its own, entries 2k + b of bank b in order, so that a stream of
@@ -155,17 +155,20 @@ module binner_split_engine
   end
 
   // POOL WRITES
-  logic [3:0] entry;
-  logic       phase;                        // second cycle of a four-quadrant entry
-  logic [4:0] subbin_count [4];
+  // Writes leave through a register, so that the queue head sees which pool banks the engine
+  // takes without waiting for the buffer select and the quadrant test.
+  logic [3:0]  entry;
+  logic        phase;                       // second cycle of a four-quadrant entry
+  logic [4:0]  subbin_count [4];
   logic [63:0] record;
-  logic       record_valid;
-  logic [3:0] quadrants;
-  logic       all_four;
-  logic [1:0] quadrant_bank0;
-  logic [1:0] quadrant_bank1;
-  logic [3:0] written;
-  logic       entry_done;
+  logic        record_valid;
+  logic [3:0]  quadrants;
+  logic        all_four;
+  logic [1:0]  quadrant_bank0;
+  logic [1:0]  quadrant_bank1;
+  logic [1:0]  write_next;
+  logic [3:0]  written;
+  logic        entry_done;
 
   assign record = buffer_head[entry[0]];
   assign record_valid = active && !hold && buffer_head_valid[entry[0]];
@@ -182,19 +185,15 @@ module binner_split_engine
   assign all_four = &quadrants;
   assign quadrant_bank0 = (all_four ? phase : !quadrants[0]) ? 2'd3 : 2'd0;
   assign quadrant_bank1 = (all_four ? phase : !quadrants[1]) ? 2'd2 : 2'd1;
-
-  assign pool_write_valid[0] = record_valid && (quadrants[0] || quadrants[3]);
-  assign pool_write_valid[1] = record_valid && (quadrants[1] || quadrants[2]);
-  assign pool_write_address[0] = {slot, quadrant_bank0[1], subbin_count[quadrant_bank0][3:0]};
-  assign pool_write_address[1] = {slot, quadrant_bank1[1], subbin_count[quadrant_bank1][3:0]};
-  assign pool_write_data = record;
+  assign write_next[0] = record_valid && (quadrants[0] || quadrants[3]);
+  assign write_next[1] = record_valid && (quadrants[1] || quadrants[2]);
 
   always_comb begin
     written = '0;
-    if (pool_write_valid[0]) begin
+    if (write_next[0]) begin
       written[quadrant_bank0] = 1'b1;
     end
-    if (pool_write_valid[1]) begin
+    if (write_next[1]) begin
       written[quadrant_bank1] = 1'b1;
     end
   end
@@ -226,16 +225,33 @@ module binner_split_engine
     end
   end
 
+  // WRITE REGISTER
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pool_write_valid <= '0;
+      done <= 1'b0;
+    end else begin
+      pool_write_valid <= write_next;
+      done <= finish;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pool_write_address[0] <= {slot, quadrant_bank0[1], subbin_count[quadrant_bank0][3:0]};
+    pool_write_address[1] <= {slot, quadrant_bank1[1], subbin_count[quadrant_bank1][3:0]};
+    pool_write_data <= record;
+  end
+
   // DONE
-  // The tile turns split with the edge that registers its last copy, and the group takes
-  // the sub-bin counts including that copy.
-  assign done = finish;
+  // Done comes with the last copy in the write register, and the tile turns split on the
+  // edge that passes that copy to the SRAM. The next job starts a cycle later, so the tile,
+  // slot and counts still belong to the finished split.
   assign done_tile = tile;
   assign done_slot = slot;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      done_subbin_count[5*q +: 5] = subbin_count[q] + 5'(written[q]);
+      done_subbin_count[5*q +: 5] = subbin_count[q];
     end
   end
 
