@@ -638,9 +638,11 @@ module binner_group
       event_split <= 1'b0;
     end else begin
       trace_append_valid <= update_valid;
-      trace_tile <= update_tile;
-      trace_count <= list_append ? selected_count + 5'd1 : selected_count;
-      trace_mode <= split_start ? MODE_SPLIT_PENDING : selected_mode;
+      if (update_valid) begin
+        trace_tile <= update_tile;
+        trace_count <= list_append ? selected_count + 5'd1 : selected_count;
+        trace_mode <= split_start ? MODE_SPLIT_PENDING : selected_mode;
+      end
       trace_split_busy <= split_busy;
       trace_queue_nonempty <= queue_occupied;
       trace_stall <= free_count_next <= 4'(HOLD_ALLOWANCE);
