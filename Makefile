@@ -43,6 +43,7 @@ PLACED_NETLIST ?= $(LAYOUT_DIR)/place.v
 -include flow/checks.mk
 -include tb/checks.mk
 -include murphi/model.mk
+-include tools/checks.mk
 
 # The threshold-voltage share is measured on the latest netlist that the flow has written.
 VT_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/place.v) $(SYNTH_NETLIST))
