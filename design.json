@@ -27,11 +27,22 @@
   "bench": {
     "top": "jeannette_bin_tb",
     "files": ["tb/jeannette_bin_tb.sv"],
-    "inc": [],
-    "data": [],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=footprint",
+      "+test=split",
+      "+test=overflow",
+      "+test=passes",
+      "+test=backpressure",
+      "+test=axi",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/binner_model.py",
