@@ -488,7 +488,8 @@ module jeannette_bin
                    | (|broadcast_valid)
                    | (|broadcast_pass_end)
                    | ~(&queue_empty)
-                   | ~(&settled);
+                   | ~(&settled)
+                   | draining;
 
   binner_registers u_registers (
     .clk                     (clk),
