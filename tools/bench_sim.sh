@@ -2,7 +2,7 @@
 # Runs every bench run of design.json in Poppy, then the resets run from three random start states.
 set -u
 cd "$(dirname "$0")/.."
-out=${BENCH_OUT:-build/bench_poppy}
+out=${BENCH_OUT:-build/bench_sim}
 mkdir -p "$out"
 
 python3 - "$out" <<'PYTHON'
