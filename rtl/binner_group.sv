@@ -81,7 +81,7 @@ module binner_group
   // only the queue entries behind the stage.
   logic        stage_valid;
   logic        stage_token;
-  logic        stage_phase;                // second cycle of a four-quadrant write
+  logic [3:0]  stage_written_before;       // quadrants of the stage entry already written
   logic        stage_blocked_pool;         // 17th append that found no free slot
   logic [4:0]  stage_tile;
   logic [63:0] stage_record;
@@ -264,14 +264,12 @@ module binner_group
 
   // STAGE POOL WRITE
   logic [3:0] stage_quadrants;
-  logic       stage_all_four;
+  logic [3:0] stage_remaining;
   logic       stage_split;
   logic       stage_full;
-  logic [1:0] stage_need;
   logic [1:0] stage_quadrant_bank0;
   logic [1:0] stage_quadrant_bank1;
   logic       stage_pool_ready;
-  logic       stage_pool_go;
   logic [1:0] stage_write_valid;
   logic [7:0] stage_write_address [2];
   logic [3:0] stage_written;
@@ -286,25 +284,25 @@ module binner_group
     stage_quadrants[3] = stage_record[RECORD_CX1_LSB + 4] && stage_record[RECORD_CY1_LSB + 4];
   end
 
-  // A four-quadrant entry is checked for room in all four sub-bins before its first half is
-  // written, so that a flush never finds it half written.
-  assign stage_all_four = &stage_quadrants;
+  // Each pool bank takes one of the entry's remaining quadrants whenever the split engine
+  // leaves it free, so a two-quadrant entry may take two cycles and a four-quadrant one more.
+  // Room in every sub-bin is checked before the first quadrant is written, so that a flush
+  // never finds an entry half written.
+  assign stage_remaining = stage_quadrants & ~stage_written_before;
   assign stage_split = stage_mode == MODE_SPLIT;
   assign stage_full = |(stage_quadrants & {stage_subbin[3][4], stage_subbin[2][4], stage_subbin[1][4], stage_subbin[0][4]});
-  assign stage_need[0] = stage_quadrants[0] || stage_quadrants[3];
-  assign stage_need[1] = stage_quadrants[1] || stage_quadrants[2];
-  assign stage_quadrant_bank0 = (stage_all_four ? stage_phase : !stage_quadrants[0]) ? 2'd3 : 2'd0;
-  assign stage_quadrant_bank1 = (stage_all_four ? stage_phase : !stage_quadrants[1]) ? 2'd2 : 2'd1;
+  assign stage_quadrant_bank0 = stage_remaining[0] ? 2'd0 : 2'd3;
+  assign stage_quadrant_bank1 = stage_remaining[1] ? 2'd1 : 2'd2;
 
-  assign cause_subbin = stage_valid && !stage_token && stage_split && !stage_phase && stage_full;
+  assign cause_subbin = stage_valid && !stage_token && stage_split && stage_written_before == 4'd0 && stage_full;
   assign cause_pool = stage_valid && stage_blocked_pool;
 
   assign stage_pool_ready = stage_valid && !stage_token && stage_split && !drain_active && !cause_subbin;
-  assign stage_pool_go = stage_pool_ready && !(|(stage_need & split_write_valid));
-  assign stage_write_valid = {2{stage_pool_go}} & stage_need;
+  assign stage_write_valid[0] = stage_pool_ready && (stage_remaining[0] || stage_remaining[3]) && !split_write_valid[0];
+  assign stage_write_valid[1] = stage_pool_ready && (stage_remaining[1] || stage_remaining[2]) && !split_write_valid[1];
   assign stage_write_address[0] = {stage_slot, stage_quadrant_bank0[1], stage_subbin[stage_quadrant_bank0][3:0]};
   assign stage_write_address[1] = {stage_slot, stage_quadrant_bank1[1], stage_subbin[stage_quadrant_bank1][3:0]};
-  assign stage_entry_done = stage_pool_go && (!stage_all_four || stage_phase);
+  assign stage_entry_done = stage_pool_ready && (stage_remaining & ~stage_written) == 4'd0;
 
   always_comb begin
     stage_written = '0;
@@ -362,24 +360,22 @@ module binner_group
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= 1'b0;
-      stage_phase <= 1'b0;
+      stage_written_before <= '0;
       stage_blocked_pool <= 1'b0;
     end else if (load_from_queue) begin
       stage_valid <= 1'b1;
-      stage_phase <= 1'b0;
+      stage_written_before <= '0;
       stage_blocked_pool <= 1'b0;
     end else if (load_from_broadcast) begin
       stage_valid <= 1'b1;
-      stage_phase <= 1'b0;
+      stage_written_before <= '0;
       stage_blocked_pool <= split_request && !slot_available;
     end else if (stage_leave) begin
       stage_valid <= 1'b0;
-      stage_phase <= 1'b0;
+      stage_written_before <= '0;
       stage_blocked_pool <= 1'b0;
     end else begin
-      if (stage_pool_go) begin
-        stage_phase <= 1'b1;
-      end
+      stage_written_before <= stage_written_before | stage_written;
       if (drain_clear) begin
         stage_blocked_pool <= 1'b0;
       end else if (head_candidate && split_request && !slot_available) begin

@@ -26,15 +26,23 @@ module binner_split_engine
   output logic        busy
 );
 
-  localparam int BUFFER_DEPTH = 3;          // covers the four-cycle read round trip at one entry in two cycles per bank
+  localparam int BUFFER_DEPTH = 3;          // covers the three-cycle read round trip at one entry a cycle
 
   // JOB QUEUE
+  // An idle engine takes a new split at once, and later ones wait here in order.
   logic [4:0] job_tile [POOL_SLOTS];
   logic [2:0] job_slot [POOL_SLOTS];
   logic [2:0] job_write_pointer;
   logic [2:0] job_read_pointer;
   logic [3:0] job_count;
+  logic       active;
   logic       job_take;
+  logic       direct_start;
+  logic       job_push;
+
+  assign job_take = !active && job_count != 4'd0;
+  assign direct_start = !active && job_count == 4'd0 && start_valid;
+  assign job_push = start_valid && !direct_start;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -42,35 +50,32 @@ module binner_split_engine
       job_read_pointer <= '0;
       job_count <= '0;
     end else begin
-      if (start_valid) begin
+      if (job_push) begin
         job_write_pointer <= job_write_pointer + 3'd1;
       end
       if (job_take) begin
         job_read_pointer <= job_read_pointer + 3'd1;
       end
-      job_count <= job_count + 4'(start_valid) - 4'(job_take);
+      job_count <= job_count + 4'(job_push) - 4'(job_take);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start_valid) begin
+    if (job_push) begin
       job_tile[job_write_pointer] <= start_tile;
       job_slot[job_write_pointer] <= start_slot;
     end
   end
 
   // ACTIVE TILE
-  logic       active;
   logic [4:0] tile;
   logic [2:0] slot;
   logic       finish;
 
-  assign job_take = !active && job_count != 4'd0;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       active <= 1'b0;
-    end else if (job_take) begin
+    end else if (job_take || direct_start) begin
       active <= 1'b1;
     end else if (finish) begin
       active <= 1'b0;
@@ -81,6 +86,9 @@ module binner_split_engine
     if (job_take) begin
       tile <= job_tile[job_read_pointer];
       slot <= job_slot[job_read_pointer];
+    end else if (direct_start) begin
+      tile <= start_tile;
+      slot <= start_slot;
     end
   end
 
@@ -88,12 +96,12 @@ module binner_split_engine
 
   // LIST READS
   // Each bank is read on its own, entries 2k + b of bank b in order, so that a stream of
-  // appends to one bank does not hold back the other.
-  logic [3:0] read_index [2];
-  logic [1:0] reserved [2];
-  logic [2:0] returning [2];
-  logic [1:0] buffer_pop;
-
+  // appends to one bank does not hold back the other. The read state returns to zero with
+  // the last copy, ready for the next split.
+  logic [3:0]  read_index [2];
+  logic [1:0]  reserved [2];
+  logic [2:0]  returning [2];
+  logic [1:0]  buffer_pop;
   logic [63:0] buffer_head [2];
   logic [1:0]  buffer_head_valid;
 
@@ -102,13 +110,16 @@ module binner_split_engine
     logic [1:0]  buffer_write;
     logic [1:0]  buffer_read;
     logic [1:0]  buffer_count;
+    logic        buffer_empty;
+    logic        incoming;
+    logic        buffer_push;
 
     assign list_read_valid[b] = active && !hold && !list_bank_busy[b] && !read_index[b][3]
                                 && reserved[b] != 2'(BUFFER_DEPTH);
     assign list_read_address[b] = {tile, read_index[b][2:0]};
 
     always_ff @(posedge clk) begin
-      if (reset || job_take) begin
+      if (reset || finish) begin
         read_index[b] <= '0;
         reserved[b] <= '0;
       end else begin
@@ -119,7 +130,8 @@ module binner_split_engine
       end
     end
 
-    // Read data is in the wrapper's output register three cycles after the request.
+    // Read data is in the wrapper's output register three cycles after the request. It is
+    // written from there when the buffer is empty, else it joins the buffer.
     always_ff @(posedge clk) begin
       if (reset) begin
         returning[b] <= '0;
@@ -128,30 +140,34 @@ module binner_split_engine
       end
     end
 
+    assign incoming = returning[b][2];
+    assign buffer_empty = buffer_count == 2'd0;
+    assign buffer_push = incoming && !(buffer_empty && buffer_pop[b]);
+
     always_ff @(posedge clk) begin
-      if (reset || job_take) begin
+      if (reset || finish) begin
         buffer_write <= '0;
         buffer_read <= '0;
         buffer_count <= '0;
       end else begin
-        if (returning[b][2]) begin
+        if (buffer_push) begin
           buffer_write <= (buffer_write == 2'(BUFFER_DEPTH - 1)) ? 2'd0 : buffer_write + 2'd1;
         end
-        if (buffer_pop[b]) begin
+        if (buffer_pop[b] && !buffer_empty) begin
           buffer_read <= (buffer_read == 2'(BUFFER_DEPTH - 1)) ? 2'd0 : buffer_read + 2'd1;
         end
-        buffer_count <= buffer_count + 2'(returning[b][2]) - 2'(buffer_pop[b]);
+        buffer_count <= buffer_count + 2'(buffer_push) - 2'(buffer_pop[b] && !buffer_empty);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (returning[b][2]) begin
+      if (buffer_push) begin
         buffer[buffer_write] <= list_read_data[b];
       end
     end
 
-    assign buffer_head[b] = buffer[buffer_read];
-    assign buffer_head_valid[b] = buffer_count != 2'd0;
+    assign buffer_head[b] = buffer_empty ? list_read_data[b] : buffer[buffer_read];
+    assign buffer_head_valid[b] = !buffer_empty || incoming;
   end
 
   // POOL WRITES
@@ -204,7 +220,7 @@ module binner_split_engine
   assign finish = entry_done && entry == 4'd15;
 
   always_ff @(posedge clk) begin
-    if (reset || job_take) begin
+    if (reset || finish) begin
       entry <= '0;
       phase <= 1'b0;
       for (int q = 0; q < 4; q++) begin
@@ -225,14 +241,11 @@ module binner_split_engine
     end
   end
 
-  // WRITE REGISTER
   always_ff @(posedge clk) begin
     if (reset) begin
       pool_write_valid <= '0;
-      done <= 1'b0;
     end else begin
       pool_write_valid <= write_next;
-      done <= finish;
     end
   end
 
@@ -243,22 +256,23 @@ module binner_split_engine
   end
 
   // DONE
-  // Done comes with the last copy in the write register, and the tile turns split on the
-  // edge that passes that copy to the SRAM. The next job starts a cycle later, so the tile,
-  // slot and counts still belong to the finished split.
+  // The tile turns split on the edge that registers its last copy. The queue head can write
+  // in the next cycle, while that copy waits in the write register, because the copy wins
+  // its pool bank and any other bank holds other sub-bins.
+  assign done = finish;
   assign done_tile = tile;
   assign done_slot = slot;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      done_subbin_count[5*q +: 5] = subbin_count[q];
+      done_subbin_count[5*q +: 5] = subbin_count[q] + 5'(written[q]);
     end
   end
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(start_valid && job_count == 4'(POOL_SLOTS)))
+      assert (!(job_push && job_count == 4'(POOL_SLOTS)))
         else $error("%m: split job queue overflow");
       assert (!(record_valid && quadrants == 4'd0))
         else $error("%m: entry with an empty clip box");
