@@ -46,7 +46,6 @@ type
   tile_state_t : record
     mode : mode_t;
     count : 0..BUDGET;
-    list : array [0..BUDGET-1] of entry_t;
     slot : slot_t;
   end;
 
@@ -58,20 +57,15 @@ type
   pool_slot_t : record
     owned : boolean;
     owner : local_t;
-    subbins : array [quadrant_t] of subbin_t;
   end;
 
   group_state_t : record
-    tiles : array [local_t] of tile_state_t;
-    pool : array [slot_t] of pool_slot_t;
-    queue : array [0..HOLD_DEPTH-1] of beat_t;
     queue_count : 0..HOLD_DEPTH;
     pending : array [0..NUM_SLOTS-1] of local_t;   -- split requests, oldest first
     pending_count : 0..NUM_SLOTS;
     split_busy : boolean;
     split_tile : local_t;
     pass_end_reached : boolean;
-    wire : array [0..IN_FLIGHT-1] of beat_t;
     wire_count : 0..IN_FLIGHT;
   end;
 
@@ -87,6 +81,12 @@ type
 
 var
   groups : array [group_t] of group_state_t;
+  tiles : array [group_t] of array [local_t] of tile_state_t;
+  lists : array [group_t] of array [local_t] of array [0..BUDGET-1] of entry_t;
+  pool : array [group_t] of array [slot_t] of pool_slot_t;
+  subbins : array [group_t] of array [slot_t] of array [quadrant_t] of subbin_t;
+  queue : array [group_t] of array [0..HOLD_DEPTH-1] of beat_t;
+  wire : array [group_t] of array [0..IN_FLIGHT-1] of beat_t;
   setup_valid : boolean;
   setup : primitive_t;
   stepper_valid : boolean;
@@ -140,14 +140,14 @@ end;
 
 function free_slot_exists(g : group_t) : boolean;
 begin
-  return exists s : slot_t do !groups[g].pool[s].owned end;
+  return exists s : slot_t do !pool[g][s].owned end;
 end;
 
 function queued_for(g : group_t; l : local_t) : boolean;
 begin
   for i := 0 to HOLD_DEPTH - 1 do
     if i < groups[g].queue_count then
-      if groups[g].queue[i].kind = APPEND & groups[g].queue[i].tile = l then
+      if queue[g][i].kind = APPEND & queue[g][i].tile = l then
         return true;
       endif;
     endif;
@@ -158,9 +158,9 @@ end;
 function subbin_room(g : group_t; l : local_t; m : mask_t) : boolean;
 var s : slot_t;
 begin
-  s := groups[g].tiles[l].slot;
+  s := tiles[g][l].slot;
   for q : quadrant_t do
-    if has_quadrant(m, q) & groups[g].pool[s].subbins[q].count = SUBBIN_BUDGET then
+    if has_quadrant(m, q) & subbins[g][s][q].count = SUBBIN_BUDGET then
       return false;
     endif;
   end;
@@ -173,15 +173,15 @@ begin
   if groups[g].queue_count = 0 then
     return false;
   endif;
-  if groups[g].queue[0].kind = PASS_END then
+  if queue[g][0].kind = PASS_END then
     return false;
   endif;
-  l := groups[g].queue[0].tile;
-  switch groups[g].tiles[l].mode
+  l := queue[g][0].tile;
+  switch tiles[g][l].mode
   case SPLIT:
-    return !subbin_room(g, l, groups[g].queue[0].entry.mask);
+    return !subbin_room(g, l, queue[g][0].entry.mask);
   case PRIMARY:
-    return groups[g].tiles[l].count = BUDGET & !free_slot_exists(g);
+    return tiles[g][l].count = BUDGET & !free_slot_exists(g);
   else
     return false;
   endswitch;
@@ -219,7 +219,7 @@ begin
   if groups[g].queue_count = HOLD_DEPTH then
     error "hold queue overflow: append dropped";
   endif;
-  groups[g].queue[groups[g].queue_count] := b;
+  queue[g][groups[g].queue_count] := b;
   groups[g].queue_count := groups[g].queue_count + 1;
 end;
 
@@ -227,49 +227,49 @@ procedure pop_queue(g : group_t);
 begin
   for i : 0..HOLD_DEPTH - 1 do
     if i + 1 < groups[g].queue_count then
-      groups[g].queue[i] := groups[g].queue[i + 1];
+      queue[g][i] := queue[g][i + 1];
     endif;
   end;
   groups[g].queue_count := groups[g].queue_count - 1;
-  undefine groups[g].queue[groups[g].queue_count];
+  undefine queue[g][groups[g].queue_count];
 end;
 
 procedure start_split(g : group_t; l : local_t);
 var s : slot_t;
 begin
-  if groups[g].tiles[l].mode != PRIMARY then
+  if tiles[g][l].mode != PRIMARY then
     error "split start for a tile not in primary mode";
   endif;
   for candidate : slot_t do
-    if !groups[g].pool[candidate].owned then
+    if !pool[g][candidate].owned then
       s := candidate;
     endif;
   end;
-  groups[g].pool[s].owned := true;
-  groups[g].pool[s].owner := l;
-  groups[g].tiles[l].mode := SPLIT_PENDING;
-  groups[g].tiles[l].slot := s;
+  pool[g][s].owned := true;
+  pool[g][s].owner := l;
+  tiles[g][l].mode := SPLIT_PENDING;
+  tiles[g][l].slot := s;
   groups[g].pending[groups[g].pending_count] := l;
   groups[g].pending_count := groups[g].pending_count + 1;
 end;
 
 procedure write_list(g : group_t; l : local_t; e : entry_t);
 begin
-  groups[g].tiles[l].list[groups[g].tiles[l].count] := e;
-  groups[g].tiles[l].count := groups[g].tiles[l].count + 1;
+  lists[g][l][tiles[g][l].count] := e;
+  tiles[g][l].count := tiles[g][l].count + 1;
 end;
 
 procedure write_subbins(g : group_t; l : local_t; e : entry_t);
 var s : slot_t;
 begin
-  s := groups[g].tiles[l].slot;
+  s := tiles[g][l].slot;
   for q : quadrant_t do
     if has_quadrant(e.mask, q) then
-      if groups[g].pool[s].subbins[q].count = SUBBIN_BUDGET then
+      if subbins[g][s][q].count = SUBBIN_BUDGET then
         error "sub-bin write past its budget";
       endif;
-      groups[g].pool[s].subbins[q].entries[groups[g].pool[s].subbins[q].count] := e;
-      groups[g].pool[s].subbins[q].count := groups[g].pool[s].subbins[q].count + 1;
+      subbins[g][s][q].entries[subbins[g][s][q].count] := e;
+      subbins[g][s][q].count := subbins[g][s][q].count + 1;
     endif;
   end;
 end;
@@ -277,7 +277,7 @@ end;
 -- Count update for a primary tile. Returns true when the entry was written.
 function count_update(g : group_t; l : local_t; e : entry_t) : boolean;
 begin
-  if groups[g].tiles[l].count < BUDGET then
+  if tiles[g][l].count < BUDGET then
     write_list(g, l, e);
     return true;
   endif;
@@ -303,7 +303,7 @@ begin
   endif;
 
   written := false;
-  if groups[g].tiles[b.tile].mode = PRIMARY & (MUTANT = 4 | !queued_for(g, b.tile)) then
+  if tiles[g][b.tile].mode = PRIMARY & (MUTANT = 4 | !queued_for(g, b.tile)) then
     written := count_update(g, b.tile, b.entry);
   endif;
   if !written then
@@ -328,18 +328,18 @@ begin
     seen[i] := 0;
   end;
 
-  switch groups[g].tiles[l].mode
+  switch tiles[g][l].mode
   case PRIMARY:
     for e := 0 to BUDGET - 1 do
-      if e < groups[g].tiles[l].count then
-        p := groups[g].tiles[l].list[e].prim;
+      if e < tiles[g][l].count then
+        p := lists[g][l][e].prim;
         if e > 0 & p <= previous then
           error "primary list out of order";
         endif;
         if seen[p] != 0 then
           error "entry twice in a primary list";
         endif;
-        if groups[g].tiles[l].list[e].mask != expected[x][p] then
+        if lists[g][l][e].mask != expected[x][p] then
           error "record changed on its way to the list";
         endif;
         seen[p] := expected[x][p];
@@ -347,18 +347,18 @@ begin
       endif;
     end;
   case SPLIT:
-    s := groups[g].tiles[l].slot;
+    s := tiles[g][l].slot;
     for q : quadrant_t do
       for e := 0 to SUBBIN_BUDGET - 1 do
-        if e < groups[g].pool[s].subbins[q].count then
-          p := groups[g].pool[s].subbins[q].entries[e].prim;
+        if e < subbins[g][s][q].count then
+          p := subbins[g][s][q].entries[e].prim;
           if e > 0 & p <= previous then
             error "sub-bin out of order";
           endif;
           if has_quadrant(seen[p], q) then
             error "entry twice in a sub-bin";
           endif;
-          if groups[g].pool[s].subbins[q].entries[e].mask != expected[x][p] then
+          if subbins[g][s][q].entries[e].mask != expected[x][p] then
             error "record changed on its way to the sub-bin";
           endif;
           seen[p] := seen[p] + (q + 1);
@@ -402,17 +402,17 @@ procedure drain_clear(flush : boolean);
 begin
   for g : group_t do
     for l : local_t do
-      groups[g].tiles[l].mode := PRIMARY;
-      groups[g].tiles[l].count := 0;
-      undefine groups[g].tiles[l].list;
-      undefine groups[g].tiles[l].slot;
+      tiles[g][l].mode := PRIMARY;
+      tiles[g][l].count := 0;
+      undefine lists[g][l];
+      undefine tiles[g][l].slot;
     end;
     for s : slot_t do
-      groups[g].pool[s].owned := false;
-      undefine groups[g].pool[s].owner;
+      pool[g][s].owned := false;
+      undefine pool[g][s].owner;
       for q : quadrant_t do
-        groups[g].pool[s].subbins[q].count := 0;
-        undefine groups[g].pool[s].subbins[q].entries;
+        subbins[g][s][q].count := 0;
+        undefine subbins[g][s][q].entries;
       end;
     end;
     if !flush | MUTANT = 1 then
@@ -475,30 +475,57 @@ end;
 
 -- INPUT, SETUP AND STEPPER
 
-ruleset tx0 : tile_t; tx1 : tile_t; first_mask : mask_t; last_mask : mask_t; culled : boolean; pass_end : boolean do
+-- Footprints offered: one tile with any quadrant mask (group 1 tile whole only),
+-- a run of tiles overlapping both halves of each, or culled (end of pass only).
+const
+  NUM_FOOTPRINTS : 11;
+
+function footprint(f : 0..NUM_FOOTPRINTS-1) : primitive_t;
+var p : primitive_t;
+begin
+  p.culled := false;
+  p.last_mask := 3;
+  if f < 3 then
+    p.tx0 := 0;
+    p.tx1 := 0;
+    p.first_mask := f + 1;
+  elsif f = 3 then
+    p.tx0 := 1;
+    p.tx1 := 1;
+    p.first_mask := 3;
+  elsif f < 7 then
+    p.tx0 := 2;
+    p.tx1 := 2;
+    p.first_mask := f - 3;
+  elsif f < 10 then
+    p.tx0 := (f = 9) ? 1 : 0;
+    p.tx1 := (f = 7) ? 1 : 2;
+    p.first_mask := 3;
+  else
+    p.culled := true;
+    p.tx0 := 0;
+    p.tx1 := 0;
+    p.first_mask := 3;
+  endif;
+  return p;
+end;
+
+ruleset f : 0..NUM_FOOTPRINTS-1; pass_end : boolean do
   rule "input accepts a primitive"
     next_prim < NUM_PRIMS & !setup_valid & !pass_stall & !flush_granted
-    & tx0 <= tx1
-    & (culled -> (pass_end & tx0 = 0 & tx1 = 0 & first_mask = 3 & last_mask = 3))
-    & (tx0 = tx1 -> last_mask = 3)
-    & (tx0 = tx1 & group_of(tx0) = 1 -> first_mask = 3)
-    & (tx0 < tx1 -> (first_mask = 3 & last_mask = 3))
+    & (f = NUM_FOOTPRINTS - 1 -> pass_end)
     & (next_prim = NUM_PRIMS - 1 -> pass_end)
     & (pass_end -> (source_pass < NUM_PASSES - 1 | next_prim = NUM_PRIMS - 1))
   ==>
   begin
+    setup := footprint(f);
     setup.prim := next_prim;
-    setup.culled := culled;
-    setup.tx0 := tx0;
-    setup.tx1 := tx1;
-    setup.first_mask := first_mask;
-    setup.last_mask := last_mask;
     setup.pass_end := pass_end;
     setup_valid := true;
 
-    if !culled then
+    if !setup.culled then
       for x : tile_t do
-        if x >= tx0 & x <= tx1 then
+        if x >= setup.tx0 & x <= setup.tx1 then
           expected[x][next_prim] := mask_in_tile(setup, x);
         endif;
       end;
@@ -538,7 +565,7 @@ begin
       b.tile := local_of(x);
       b.entry.prim := stepper.prim;
       b.entry.mask := mask_in_tile(stepper, x);
-      groups[group_of(x)].wire[groups[group_of(x)].wire_count] := b;
+      wire[group_of(x)][groups[group_of(x)].wire_count] := b;
       groups[group_of(x)].wire_count := groups[group_of(x)].wire_count + 1;
     endif;
   end;
@@ -564,7 +591,7 @@ var b : beat_t;
 begin
   b.kind := PASS_END;
   for g : group_t do
-    groups[g].wire[groups[g].wire_count] := b;
+    wire[g][groups[g].wire_count] := b;
     groups[g].wire_count := groups[g].wire_count + 1;
   end;
   stepper_valid := false;
@@ -581,14 +608,14 @@ ruleset g : group_t do
   ==>
   var b : beat_t;
   begin
-    b := groups[g].wire[0];
+    b := wire[g][0];
     for i : 0..IN_FLIGHT - 1 do
       if i + 1 < groups[g].wire_count then
-        groups[g].wire[i] := groups[g].wire[i + 1];
+        wire[g][i] := wire[g][i + 1];
       endif;
     end;
     groups[g].wire_count := groups[g].wire_count - 1;
-    undefine groups[g].wire[groups[g].wire_count];
+    undefine wire[g][groups[g].wire_count];
     land_beat(g, b);
   end;
 
@@ -598,7 +625,7 @@ ruleset g : group_t do
   var l : local_t;
   begin
     l := groups[g].pending[0];
-    if groups[g].tiles[l].mode != SPLIT_PENDING then
+    if tiles[g][l].mode != SPLIT_PENDING then
       error "split start for a tile not split pending";
     endif;
     for i : 0..NUM_SLOTS - 1 do
@@ -618,40 +645,40 @@ ruleset g : group_t do
   var l : local_t;
   begin
     l := groups[g].split_tile;
-    if groups[g].tiles[l].mode != SPLIT_PENDING then
+    if tiles[g][l].mode != SPLIT_PENDING then
       error "split done for a tile not split pending";
     endif;
     for e := 0 to BUDGET - 1 do
-      if e < groups[g].tiles[l].count then
-        write_subbins(g, l, groups[g].tiles[l].list[e]);
+      if e < tiles[g][l].count then
+        write_subbins(g, l, lists[g][l][e]);
       endif;
     end;
-    groups[g].tiles[l].mode := SPLIT;
-    undefine groups[g].tiles[l].count;
-    undefine groups[g].tiles[l].list;
+    tiles[g][l].mode := SPLIT;
+    undefine tiles[g][l].count;
+    undefine lists[g][l];
     groups[g].split_busy := false;
     undefine groups[g].split_tile;
   end;
 
   rule "hold queue releases its head"
     groups[g].queue_count > 0 & !head_blocked(g)
-    & !(groups[g].queue[0].kind = APPEND
-        & groups[g].tiles[groups[g].queue[0].tile].mode = SPLIT_PENDING)
-    & !(MUTANT = 5 & groups[g].queue[0].kind = APPEND
-        & groups[g].tiles[groups[g].queue[0].tile].mode = PRIMARY)
+    & !(queue[g][0].kind = APPEND
+        & tiles[g][queue[g][0].tile].mode = SPLIT_PENDING)
+    & !(MUTANT = 5 & queue[g][0].kind = APPEND
+        & tiles[g][queue[g][0].tile].mode = PRIMARY)
   ==>
   var
     b : beat_t;
     written : boolean;
   begin
-    b := groups[g].queue[0];
+    b := queue[g][0];
     if b.kind = PASS_END then
       if groups[g].pass_end_reached then
         error "pass-end token leaves while the previous one is still reached";
       endif;
       groups[g].pass_end_reached := true;
       pop_queue(g);
-    elsif groups[g].tiles[b.tile].mode = SPLIT then
+    elsif tiles[g][b.tile].mode = SPLIT then
       write_subbins(g, b.tile, b.entry);
       pop_queue(g);
     else
@@ -694,27 +721,27 @@ startstate
 begin
   for g : group_t do
     for l : local_t do
-      groups[g].tiles[l].mode := PRIMARY;
-      groups[g].tiles[l].count := 0;
-      undefine groups[g].tiles[l].list;
-      undefine groups[g].tiles[l].slot;
+      tiles[g][l].mode := PRIMARY;
+      tiles[g][l].count := 0;
+      undefine lists[g][l];
+      undefine tiles[g][l].slot;
     end;
     for s : slot_t do
-      groups[g].pool[s].owned := false;
-      undefine groups[g].pool[s].owner;
+      pool[g][s].owned := false;
+      undefine pool[g][s].owner;
       for q : quadrant_t do
-        groups[g].pool[s].subbins[q].count := 0;
-        undefine groups[g].pool[s].subbins[q].entries;
+        subbins[g][s][q].count := 0;
+        undefine subbins[g][s][q].entries;
       end;
     end;
-    undefine groups[g].queue;
+    undefine queue[g];
     groups[g].queue_count := 0;
     undefine groups[g].pending;
     groups[g].pending_count := 0;
     groups[g].split_busy := false;
     undefine groups[g].split_tile;
     groups[g].pass_end_reached := false;
-    undefine groups[g].wire;
+    undefine wire[g];
     groups[g].wire_count := 0;
   end;
   setup_valid := false;
@@ -744,8 +771,8 @@ invariant "a pool slot has at most one owner"
     forall s : slot_t do
       forall a : local_t do
         forall b : local_t do
-          (a != b & groups[g].tiles[a].mode != PRIMARY & groups[g].tiles[b].mode != PRIMARY)
-          -> groups[g].tiles[a].slot != groups[g].tiles[b].slot
+          (a != b & tiles[g][a].mode != PRIMARY & tiles[g][b].mode != PRIMARY)
+          -> tiles[g][a].slot != tiles[g][b].slot
         end
       end
     end
@@ -754,18 +781,18 @@ invariant "a pool slot has at most one owner"
 invariant "an owned slot belongs to a split tile"
   forall g : group_t do
     forall s : slot_t do
-      groups[g].pool[s].owned
-      -> (groups[g].tiles[groups[g].pool[s].owner].mode != PRIMARY
-          & groups[g].tiles[groups[g].pool[s].owner].slot = s)
+      pool[g][s].owned
+      -> (tiles[g][pool[g][s].owner].mode != PRIMARY
+          & tiles[g][pool[g][s].owner].slot = s)
     end
   end;
 
 invariant "a split tile owns its slot"
   forall g : group_t do
     forall l : local_t do
-      groups[g].tiles[l].mode != PRIMARY
-      -> (groups[g].pool[groups[g].tiles[l].slot].owned
-          & groups[g].pool[groups[g].tiles[l].slot].owner = l)
+      tiles[g][l].mode != PRIMARY
+      -> (pool[g][tiles[g][l].slot].owned
+          & pool[g][tiles[g][l].slot].owner = l)
     end
   end;
 
@@ -775,3 +802,34 @@ liveness "every pass is binned and drained"
       groups[g].wire_count = 0 & groups[g].queue_count = 0
       & !groups[g].split_busy & groups[g].pending_count = 0
     end;
+
+-- COVERAGE
+
+cover "a tile completes its split"
+  exists g : group_t do exists l : local_t do tiles[g][l].mode = SPLIT end end;
+
+cover "sub-bin full at the head"
+  exists g : group_t do
+    head_blocked(g) & tiles[g][queue[g][0].tile].mode = SPLIT
+  end;
+
+cover "pool full at the head"
+  exists g : group_t do
+    head_blocked(g) & tiles[g][queue[g][0].tile].mode = PRIMARY
+  end;
+
+cover "pass-end token held behind a blocked head"
+  exists g : group_t do
+    head_blocked(g) & queue[g][groups[g].queue_count - 1].kind = PASS_END
+  end;
+
+cover "flush granted with windows frozen in the stepper"
+  flush_granted & stepper_valid & !token_due;
+
+cover "stepper stopped by credit"
+  stepper_valid & !credit_ok() & exists g : group_t do head_blocked(g) end;
+
+cover "one group reached its pass end while another is blocked"
+  exists g : group_t do
+    groups[g].pass_end_reached & exists h : group_t do head_blocked(h) end
+  end;
