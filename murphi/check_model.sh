@@ -49,7 +49,10 @@ fi
 
 # a broken rule must be caught by an error trace
 if [ $status -ne 0 ] && grep -q "error trace for\|violated" "$build/$name.log"; then
-  reason=$(grep -m1 -A2 "error trace for\|violated" "$build/$name.log" | grep -v "^\s*$" | tail -1 | sed 's/^[[:space:]]*//')
+  reason=$(grep -m1 "violated" "$build/$name.log" | sed 's/^[[:space:]]*//')
+  if [ -z "$reason" ]; then
+    reason=$(grep -m1 -A2 "error trace for" "$build/$name.log" | grep -v "^[[:space:]]*$" | tail -1 | sed 's/^[[:space:]]*//')
+  fi
   echo "$name: caught as expected ($reason)"
   exit 0
 fi
