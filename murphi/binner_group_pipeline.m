@@ -1,5 +1,3 @@
--- Cycle model of one binner group: count update, SRAM write path, split engine, hold queue and credit.
-
 const
   GROUP_TILES : 2;
   BUDGET : 2;             -- entries per primary list (16 in the design)

@@ -1,5 +1,3 @@
--- Message model of the binner's split, hold-queue and drain protocol.
-
 const
   NUM_GROUPS : 2;
   GROUP_TILES : 2;

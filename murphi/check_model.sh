@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: check_model.sh SOURCE BUILD_DIR NAME pass|fail [CONSTANT=VALUE ...]
 set -u
 
 source=$1
