@@ -22,7 +22,7 @@ package binner_pkg;
   localparam int POOL_SLOTS = 8;
   localparam int SLOT_WIDTH = 3;
   localparam int CREDIT_WIDTH = 4;
-  localparam int HOLD_DEPTH_DEFAULT = 8;
+  localparam int HOLD_DEPTH_DEFAULT = 12;
 
   // Windows in flight between the stepper and a hold queue with the credit returned registered.
   localparam int HOLD_ALLOWANCE = 3;

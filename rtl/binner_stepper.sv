@@ -49,17 +49,6 @@ module binner_stepper
   logic       column_last;      // walk window lies in the last column
   logic       row_last;         // walk window lies in the last row
 
-  // CREDIT
-  logic credit_ok;
-
-  always_comb begin
-    credit_ok = 1'b1;
-    for (int g = 0; g < GROUP_COUNT; g++) begin
-      if (credit_free[g] <= CREDIT_WIDTH'(HOLD_ALLOWANCE)) begin
-        credit_ok = 1'b0;
-      end
-    end
-  end
 
   // WINDOW ORIGIN
   // The last-column and last-row flags are prepared one window ahead, so that the end of a
@@ -76,6 +65,11 @@ module binner_stepper
   assign at_row_last = first ? in_single_row : row_last;
   assign last_window = at_column_last & at_row_last;
 
+  // SLOT TILES
+  logic [GROUP_COUNT-1:0]                       tile_valid;
+  logic [GROUP_COUNT-1:0][LOCAL_TILE_WIDTH-1:0] tile_local;
+  logic [GROUP_COUNT-1:0][4*CLIP_WIDTH-1:0]     tile_clip;
+
   // BEAT CHOICE
   logic window_beat;
   logic token_beat;
@@ -84,6 +78,24 @@ module binner_stepper
 
   assign window_beat = in_valid & ~in_culled & ~token_due;
   assign token_beat = in_valid & in_pass_end & (in_culled | token_due);
+
+  // CREDIT
+  // A beat needs credit only from the groups that it can add a hold-queue entry to: the groups
+  // of its valid slots, or all four for a token. A beat that skips a group adds nothing to that
+  // group's queue, so the allowance for the beats in flight still holds there.
+  logic [GROUP_COUNT-1:0] credit_needed;
+  logic                   credit_ok;
+
+  assign credit_needed = token_beat ? '1 : tile_valid;
+
+  always_comb begin
+    credit_ok = 1'b1;
+    for (int g = 0; g < GROUP_COUNT; g++) begin
+      if (credit_needed[g] && credit_free[g] <= CREDIT_WIDTH'(HOLD_ALLOWANCE)) begin
+        credit_ok = 1'b0;
+      end
+    end
+  end
   assign issue = ~freeze & credit_ok & (window_beat | token_beat);
 
   // A primitive leaves the stepper on its last beat. A culled primitive without the
@@ -134,9 +146,6 @@ module binner_stepper
 
   // SLOTS
   // Group g takes the window tile whose x and y parities match g[0] and g[1].
-  logic [GROUP_COUNT-1:0]                       tile_valid;
-  logic [GROUP_COUNT-1:0][LOCAL_TILE_WIDTH-1:0] tile_local;
-  logic [GROUP_COUNT-1:0][4*CLIP_WIDTH-1:0]     tile_clip;
 
   always_comb begin
     for (int g = 0; g < GROUP_COUNT; g++) begin
