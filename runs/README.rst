@@ -1,0 +1,46 @@
+Runs
+====
+
+One row per layout or sign-off run that decided something. Slacks are at the slow corner (SS)
+for setup and the worst corner for hold, in ps. Area is the standard-cell area in um2, without
+taps and fill. Each run has a short record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - first-layout
+     - 5b95820 (flow scripts; RTL of that time)
+     - GDS, layout checks
+     - +35.0
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 7185
+   * - signoff-probe
+     - 5b95820 (flow scripts; RTL of that time)
+     - sign-off of timing, layout and decks
+     - +51.8
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 7185
+   * - sustained-rate
+     - 9f2c7bd
+     - RTL testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
