@@ -22,7 +22,7 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 improve_placement
 optimize_mirroring
-check_placement -verbose
+global_connect
 
 # REPORTS
 estimate_parasitics -placement
@@ -37,6 +37,9 @@ report_checks -path_delay max -corner slow -from [all_registers -clock_pins] -to
   -group_path_count 20 -endpoint_path_count 1 -format end >> $timing_report
 report_checks -path_delay max -corner slow -from [all_registers -clock_pins] -to [all_registers -data_pins] \
   -group_path_count 3 -endpoint_path_count 1 -fields {fanout capacitance slew} >> $timing_report
+
+# CHECKS
+source flow/legality.tcl
 
 write_db $::env(LAYOUT_DIR)/place.odb
 write_def $::env(LAYOUT_DIR)/place.def
