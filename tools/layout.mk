@@ -6,12 +6,18 @@ export HOOK_DIR = tools/hooks
 
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/libraries.tcl flow/parasitics.tcl flow/macros.tcl \
   flow/taps.tcl flow/grid.tcl flow/pins.tcl flow/scan_swap.tcl flow/config.mk
-PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/legality.tcl
+
+# The timer only warns when a constraint names an object, clock or list that matches nothing.
+# Each stage fails on those warnings in its log, so the SDC is read strictly.
+SDC_UNMATCHED = STA-(0138|0349|0351|0354|0361|0363|0366|0471|3399)
 
 define run_stage
 	@mkdir -p $(LAYOUT_DIR)
 	@echo "layout: $(1)"
 	@$(PNR_RUN) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }
+	@! grep -E '\[WARNING $(SDC_UNMATCHED)\]' $(LAYOUT_DIR)/$(1).log || \
+	  { echo "layout: $(1) read constraints that match nothing"; exit 1; }
 endef
 
 $(LAYOUT_DIR)/floorplan.odb: $(DESIGN_NETLIST) $(FLOW_SDC) $(FLOORPLAN_SCRIPTS)
@@ -37,6 +43,16 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
 
 $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/final.gds flow/picture.py
 	PICTURE_GDS=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 klayout -zz -r flow/picture.py
+
+# CHECKS ON ANOTHER LAYOUT
+# The placement stage runs these checks itself. This target runs them on any placed database or
+# DEF and constraint file, such as a damaged copy.
+export CHECK_LAYOUT ?= $(LAYOUT_DIR)/place.odb
+export CHECK_SDC ?= $(FLOW_SDC)
+
+.PHONY: check-placed
+check-placed:
+	$(call run_stage,check_placed)
 
 .PHONY: floorplan place cts grt route final gds layout-picture
 floorplan: $(LAYOUT_DIR)/floorplan.odb
