@@ -294,7 +294,8 @@ wide and wraps.
      - BUSY
      - RO
      - 0
-     - a primitive, beat, queue entry or split is in flight
+     - a primitive, beat, queue entry or split is in flight, or a drain
+       runs until its last beat has been taken
    * - 
      - 
      - 1
@@ -488,9 +489,10 @@ either order.
      - ignored and counted
    * - FLUSH twice, the second before the first flush drain has ended
      - the second is ignored and counted
-   * - FLUSH and the start of a normal drain
-     - cannot meet. ``flush_req`` high means some group's head is blocked,
-       and that group cannot have reached its pass-end token.
+   * - FLUSH taken and the pass-end condition in one cycle
+     - the order of the two drains is free. They do not meet in this design,
+       because ``flush_req`` high means that some group's head is blocked
+       ahead of its token.
    * - FLUSH with an end-of-pass primitive in setup or the stepper
      - the token is frozen with the rest. The flush drain does not lift the
        pass-end stall, and the token's own drain follows later.
@@ -505,9 +507,18 @@ either order.
    * - append and split-engine read on one list bank
      - the append wins and the read waits
    * - hold-queue head and split-engine write on one pool bank
-     - the split-engine write wins and the head waits
+     - the split-engine write wins and the head waits on that bank. It may
+       write a quadrant on the other bank in the same cycle.
+   * - last copy of a split and a queue head for that tile
+     - the tile is split from the edge that registers the last copy. The
+       head may write in the next cycle on the bank that the copy does not
+       hold.
+   * - held head that overlaps a full sub-bin among several
+     - the head writes no quadrant, stays whole at the head and raises the
+       sub-bin-full cause
    * - pool-bound append when the queue is empty but its banks are busy
-     - it enters the queue
+     - it enters the queue's stage register and writes there once the split
+       engine leaves a bank free
    * - broadcast append and hold-queue head for the count update
      - the broadcast append wins and the head waits
    * - ``list_ready`` low with a drain running
