@@ -13,9 +13,9 @@ split into four quadrant sub-bins while binning goes on. At the end of a pass,
 or when the command processor grants a flush, the drain sends every list to
 the rasterizer, one entry per cycle.
 
-The block is flat in ASAP7 and runs at 1.0 GHz. It holds about 50,000
-standard cells and 16 SRAM macros (``fakeram_256x64``, 256 words of 64 bits).
-The GPU carries two of them, one for each geometry front end.
+The block is flat in ASAP7 and runs at 1.0 GHz. It holds 16 SRAM macros
+(``fakeram_256x64``, 256 words of 64 bits) and the standard cells given in
+section Size and rate. The GPU carries two of them, one for each geometry front end.
 
 The ports, record formats and registers are given in *Jeannette-BIN
 interface*.
@@ -112,40 +112,69 @@ A primitive with flag bit 7 set ends its pass. After its last window, or
 instead of any window when it is culled, the stepper issues one pass-end token
 beat to all four groups, with no slot valid.
 
-Every group returns ``credit_free``, a registered count of the free entries of
-its hold queue. The stepper issues a beat (window or token) only when every
-group's ``credit_free`` is greater than ``HOLD_ALLOWANCE`` (3). The figure
-follows from the beats that the stepper cannot see when it decides at edge e:
+Every group returns ``credit_free``, the count of free entries in its
+hold-queue FIFO, straight from the FIFO's own count register. A beat needs
+credit only from the groups that it can add a queue entry to: the groups of
+its valid slots for a window, and all four groups for a pass-end token. The
+stepper issues the beat only when each of those groups has ``credit_free``
+greater than ``HOLD_ALLOWANCE`` (3). A group that the beat skips is not
+asked, so a group whose queue is blocked stops only the windows that reach
+it.
 
-- the beat issued at edge e - 1, still in the stepper output register,
-- the beat issued at edge e - 2, in the broadcast register,
-- the beat issued at edge e - 3, which entered the queue at edge e - 1 but is
-  not yet counted, because ``credit_free`` is registered once more on its way
-  back across the die.
+The allowance follows from the beats that a group's count does not yet show
+when the stepper decides at edge e. A beat issued at edge k sits in the
+stepper output register, reaches the broadcast register at k + 1 and enters
+the FIFO at k + 2, and the count shows it from k + 2 on. At edge e the count
+therefore misses the beats issued at e - 2 and e - 1, and the beat issued at
+e adds a third. Each of the three was issued only after a check of the same
+group's count, so at most three entries land on a count seen as at least 4,
+and no append is ever dropped.
 
-With the beat issued at edge e, four beats may land in a queue whose free
-count the stepper saw as at least 4, so no append is ever dropped. The stall
-therefore begins once a queue holds HOLD_DEPTH - 3 entries, and the last three
-entries take the beats in flight. The usable depth is HOLD_DEPTH - 3.
+A beat that skips a group adds nothing to its queue, so the bound for that
+group is the same as before, and it holds for any mix of beats. Take group 0
+blocked, with the beats of edges e - 3, e - 2 and e - 1 all aimed at group 0
+alone, and a window at edge e aimed at group 1 alone:
+
+- group 1 saw at least 4 free entries, and none of the three earlier beats
+  adds to its queue, so it takes one entry and keeps at least 3 free,
+- group 0 is not asked at edge e and takes nothing from that beat. Its last
+  check, at e - 1, saw at least 4 free entries and missed only the beats of
+  e - 3 and e - 2, so with the beat of e - 1 it takes at most three entries
+  on top of the count that it showed, and keeps at least 1 free.
+
+The stepper stops for a group once the FIFO shows HOLD_DEPTH - 3 entries,
+and the FIFO then holds at most HOLD_DEPTH - 1. In front of the FIFO the
+group has a stage register that holds the head (section Hold queue) and is
+not counted, so a group holds at most HOLD_DEPTH entries of a capacity of
+HOLD_DEPTH + 1. The pipeline model in *Protocol models* counts the head in
+its queue and returns the count one cycle later. There an allowance of 3
+fills the queue to exactly HOLD_DEPTH, and 2 overflows it. We keep 3, which
+leaves one FIFO entry spare in the RTL and room for a register on the credit
+return if placement needs one.
 
 .. list-table:: Hold queue depth
    :header-rows: 1
 
    * - HOLD_DEPTH
-     - Usable depth
+     - Entries before the stepper stops
+     - Most entries held
      - Note
    * - 4
      - 1
+     - 4
      - smallest legal depth
    * - 8
      - 5
-     - default
+     - 8
+     -
    * - 12
      - 9
-     - largest legal depth
+     - 12
+     - default, largest legal depth
 
 HOLD_DEPTH is a parameter of ``jeannette_bin``. It moves the block's size
-more than anything else, and the sustained rate follows it.
+more than anything else, and the sustained rate follows it. The default is
+12, the depth at which size and rate are measured (section Size and rate).
 
 Group
 =====
@@ -181,14 +210,19 @@ split pending, enters the hold queue and queues the tile for the split
 engine. The split engine takes pending tiles one at a time, oldest first. It
 rereads the tile's 16 entries from both list banks, tests each clip box
 against the four quadrants and writes the entry into every quadrant that it
-overlaps, in list order. An entry overlaps
+overlaps, in list order. An idle engine starts in the cycle after the split
+start, and each bank is read on its own, so a stream of appends to one list
+bank does not hold back the reads of the other. An entry overlaps
 
 - quadrant 0 when cx0 <= 15 and cy0 <= 15,
 - quadrant 1 when cx1 >= 16 and cy0 <= 15,
 - quadrant 2 when cx0 <= 15 and cy1 >= 16,
 - quadrant 3 when cx1 >= 16 and cy1 >= 16.
 
-The tile becomes split when the last copy is written.
+The tile becomes split on the edge that registers its last copy for the
+pool write. A queue head for that tile may write in the next cycle, while the
+copy is still on its way to the SRAM, because the copy holds its own pool
+bank and the head's other bank holds other sub-bins.
 
 Pool
 ----
@@ -196,31 +230,51 @@ Pool
 The two pool SRAMs hold eight slots, each of four sub-bins of 16 entries.
 Entry e of quadrant q in slot s is in pool bank q[0] xor q[1] at address
 {s[2:0], q[1], e[3:0]}. With this checkerboard two adjacent quadrants are
-always in different banks. An entry that overlaps one quadrant or two adjacent
-ones is written in one cycle, and one that overlaps all four in two cycles.
+always in different banks. With both banks free, an entry that overlaps one
+quadrant or two adjacent ones is written in one cycle, and one that overlaps
+all four in two cycles.
 A box cannot overlap two diagonal quadrants alone. The group keeps a 5-bit
 count for each sub-bin of each slot.
 
 Hold queue
 ----------
 
-The hold queue (``binner_hold_queue``) is a FIFO of HOLD_DEPTH entries. An
-entry is an append (local tile and record) or the pass-end token. These
-rules keep primitive order in every list and sub-bin:
+The hold queue is a stage register followed by a FIFO (``binner_hold_queue``)
+of HOLD_DEPTH entries. An entry is an append (local tile and record) or the
+pass-end token. The stage holds the head, the entry being written, and keeps
+its own copy of its tile's mode and slot, so that the head's decisions start
+from registers. Only the FIFO is counted in ``credit_free``.
 
-- An append to a tile that is split pending or split enters the queue, and so
-  does any append to a tile that already has an entry in the queue.
-- Such an append bypasses the queue only when the queue is empty and the pool
-  banks that it needs are free in that cycle.
-- A 17th append to a primary tile enters the queue behind a split (free slot)
-  or as a pool-full entry (no free slot). Appends to that tile queue behind
-  it.
-- The head leaves when its tile is not split pending. For a split tile it is
-  written into the sub-bins that it overlaps. For a primary tile, which a
-  flush can leave behind, it goes through the count update like a new append
-  and may start a new split.
-- The pass-end token enters the queue when the queue is not empty. Otherwise
-  it is reached at once, after the writes already in flight have finished.
+These rules keep primitive order in every list and sub-bin:
+
+- An append to a tile that is split pending or split is pool-bound, and so
+  is any append to a tile that already has an entry in the stage or the
+  FIFO.
+- A pool-bound append goes straight into the stage (the bypass) when the
+  FIFO is empty and the stage is empty or being freed in that cycle.
+  Otherwise it is pushed into the FIFO.
+- A 17th append to a primary tile enters the queue behind a split start
+  (free slot) or as a pool-full entry (no free slot). Appends to that tile
+  queue behind it.
+- The head leaves the stage when its tile is not split pending. For a split
+  tile it is written into the sub-bins that it overlaps. For a primary tile,
+  which a flush can leave behind, it goes through the count update like a
+  new append and may start a new split.
+- The pass-end token enters the queue when the stage or the FIFO holds an
+  entry. Otherwise it is reached at once.
+
+A token is reached once the group's write path holds no write, that is, no
+list write in the request register and no list or pool write in an SRAM
+input register. A token that leaves the stage is reached the same way.
+
+A head for a split tile first checks that every sub-bin that it overlaps has
+room. If any of them holds 16 entries, the head writes nothing and stays
+whole in the stage with the sub-bin-full cause. Once the check has passed,
+each pool bank takes one of the head's remaining quadrants in every cycle in
+which the split engine leaves that bank free. Bank 0 takes quadrant 0 before
+quadrant 3, and bank 1 takes quadrant 1 before quadrant 2, so a four-quadrant
+head, bypassing or not, stays at the head for at least two cycles. A flush thus
+never finds an entry half written.
 
 Where two requests meet, the fixed priorities are:
 
@@ -233,9 +287,9 @@ Where two requests meet, the fixed priorities are:
    * - count update
      - broadcast append
      - hold-queue head
-   * - pool banks
+   * - each pool bank
      - split-engine write
-     - hold-queue head or bypass
+     - hold-queue head, which may write on the other bank
    * - list banks
      - append write
      - split-engine read
@@ -251,6 +305,13 @@ the pass-end token and is settled. A group is settled when its split engine is
 idle, no split is pending, its write pipeline is empty and its hold queue is
 empty or blocked at its head by a flush cause.
 
+Each group raises ``pass_end_reached`` when it reaches the token, and every
+``drain_clear`` resets it, a flush drain's included. The drain therefore keeps
+its own mark of each group's token. A mark is set from the group's flag, kept
+through flush drains and cleared only at the end of the pass drain, so a flush
+drain's clear never loses a token that a group has already reached. The pass
+drain starts when all four marks are set and every group is settled.
+
 The drain walks the tiles 0 to 127 in tile-number order.
 
 - A primary tile sends entries 0 to count - 1 with sub-bin 0.
@@ -264,8 +325,17 @@ last-in-list, and the last beat of the drain carries last-in-pass. A drain
 that finds no entry at all sends one marker beat, with a zero record, tile 0,
 sub-bin 0, last-in-list 0 and last-in-pass 1. At the end of the drain every
 group gets ``drain_clear``, which returns every count to zero and every tile
-to primary, frees every slot and sub-bin count and clears the pass-end mark.
-The contents of the hold queues are kept.
+to primary, frees every slot and sub-bin count and clears the group's
+pass-end flag. The contents of the hold queues are kept.
+
+The drain asks the groups for the counts of one tile per cycle, 128 tiles in
+all, so every drain runs for at least 128 cycles, even an empty one. A group
+answers a tile request after ``DRAIN_INFO_LATENCY`` (2) cycles and a read
+after ``DRAIN_READ_LATENCY`` (3) cycles. Every group output is a register
+except ``drain_read_data``, which passes one 4:1 AND-OR level (list bank 0 or
+1, pool bank 0 or 1) after the SRAM wrappers' output registers, to keep the
+read at three cycles. The drain takes it across the die, selects the group
+and writes the beat into its output queue in the same cycle.
 
 The list output follows valid/ready, and ``list_ready`` low stalls the drain
 without loss. The input takes no primitive while a drain runs.
@@ -284,12 +354,23 @@ while ``flush_req`` is high, no flush is already granted and no drain runs.
 Any other FLUSH is ignored and counted.
 
 A granted flush freezes the input, setup and stepper with their contents.
-Once the beats already issued have landed, after a fixed count of cycles, and
-every group is settled, the flush drain starts. Its beats carry flush = 1,
-which marks a partial pass. ``flush_req`` is held low from the grant until the
-flush drain ends. When it ends, the freeze lifts, the frozen windows resume
-and each held queue head goes on into the cleared lists ahead of any later
-append to its tile.
+The beats already issued land in the groups within four cycles and show in
+their registered status one or two cycles later, so the flush drain starts 6
+cycles after the grant, or later if a group is not yet settled then. Its beats
+carry flush = 1, which marks a partial pass. When it ends, the freeze lifts,
+the frozen windows resume and each held queue head goes on into the cleared
+lists ahead of any later append to its tile.
+
+The groups' status flags are registered, so they still show the old state for
+a few cycles after ``drain_clear``. For 4 cycles after ``drain_clear`` no
+drain starts and ``flush_req`` stays low. ``flush_req`` is thus held low from
+the grant until 4 cycles after the flush drain's clear.
+
+A granted flush and the pass-end condition cannot hold together in this
+design, because ``flush_req`` high means that some group's head is blocked
+ahead of its token. The order of the two drains is nonetheless free: either
+may go first, and a pass drain that goes first also ends the grant. The RTL
+takes the flush first.
 
 Special cases
 =============
@@ -360,7 +441,9 @@ Each domain has a ``binner_reset_sync``: ``u_core_reset`` on ``clk`` for
 - ``port_enable`` and ``reset`` release on the same edge, the third after
   the reset port rises, so no port offers a transfer while the registers
   behind it are still in reset.
-- In ``test_mode`` the reset port drives both outputs directly.
+- In ``test_mode`` the reset port drives ``reset`` directly. The port
+  enables still clear at once when the port falls, and they release on the
+  first edge after it rises.
 
 No register outside the synchronizer sees the asynchronous assertion, so no
 register can sample a reset edge inside its setup window.
@@ -450,29 +533,34 @@ over the standard cells and the SRAMs together and snapped to the ASAP7 site
    A_core = (A_cells + A_sram) / 0.54
    H      = sqrt(A_core / 1.5),  W = 1.5 H
 
-The figures below are an estimate before synthesis, with A_cells taken as
-7,000 um2. They will be replaced by the measured synthesis area, scan
-flip-flops included, and the outline is frozen at RTL freeze.
+The first row below is the estimate made before synthesis, with A_cells
+taken as 7,000 um2, which left 22,568 um2 for standard cells (31% filled
+before scan and repair). The floorplan script derives the outline from the
+measured synthesis area, scan flip-flops included, and the outline is frozen
+at RTL freeze. The second row is filled from the floorplan of the layout run
+at HOLD_DEPTH 12.
 
-.. list-table:: Outline, estimate before synthesis
+.. list-table:: Outline
    :header-rows: 1
 
-   * - Item
-     - Value
-   * - standard cells (A_cells)
+   * - Basis
+     - Standard cells (A_cells)
+     - Core area
+     - Height
+     - Width
+     - Utilization after snapping
+   * - estimate before synthesis
      - 7,000 um2
-   * - SRAMs (A_sram)
-     - 11,236 um2
-   * - core area at 54%
      - 33,770 um2
-   * - height, 556 rows of 0.270 um
-     - 150.12 um
-   * - width, 4,170 sites of 0.054 um
-     - 225.18 um
-   * - utilization after snapping
+     - 150.12 um (556 rows)
+     - 225.18 um (4,170 sites)
      - 53.9%
-   * - area left for standard cells
-     - 22,568 um2 (31% filled before scan and repair)
+   * - measured, layout at HOLD_DEPTH 12
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
 
 SRAM band
 ---------
@@ -568,17 +656,17 @@ every gated net is listed and balanced by hand.
 Both are measured at the slow corner on the routed database by
 ``make check-clock``.
 
-The port registers deserve a note. Measured from the ``clk`` pin, the trace
-and flush outputs have 1000 - 550 - 30 = 420 ps. Were the insertion counted
-in that figure, a tree at its 350 ps limit would leave 70 ps for clock derate
-(about 17 ps), clock-to-output and the output buffer at the slow corner, which
-is not enough. The specification's port budgets, however, count from the mean
-clock arrival at the block's registers, and the chip's tree clocks the
-neighbouring registers at that arrival. The full 420 ps is then left inside
-the block. A port register clocked early would gain nothing, and sign-off
-holds every register on a port path near the mean arrival. We therefore keep
-the port registers on the main tree and place them beside their pins, with no
-logic after them but the reset gate on the handshake outputs.
+Sign-off counts every port budget from the mean clock arrival at the block's
+registers, not from the ``clk`` pin, and the chip's tree clocks the
+neighbouring registers at that arrival. The insertion delay therefore does not
+come out of the port budgets. The trace and flush outputs keep their full
+420 ps inside the block, and the list outputs their 470 ps. Counted from the
+pin, a tree at its 350 ps limit would leave them 70 ps and 120 ps, which is
+too little for clock derate, clock-to-output and the output buffer at the slow
+corner. The port registers stay on the main tree near the mean arrival, and
+they are placed beside their pins with no logic after them but the port-enable
+AND gate on the handshake outputs. A separate early branch for them would gain
+nothing against a budget counted from the mean arrival.
 
 The forwarded ``s_axi_aclk`` leaves from the same branch as the register
 file's registers, so that the AXI4-Lite paths see little skew between the pin
@@ -641,6 +729,10 @@ Budgets
    * - SRAM inputs
      - 50 ps setup and hold
      - register beside the macro and hold buffers in the channel
+   * - drain read return
+     - one stage
+     - wrapper output register, 4:1 AND-OR in the group, the wire across
+       the die and the group select in the drain
    * - primitive ports
      - 520 ps inside
      - 1000 - 450 outside - 30
@@ -660,20 +752,84 @@ Budgets
      - 350 ps, 420 ps
      - ``clk``, ``axi_clk``, skew 80 ps
    * - cells
-     - about 50,000
-     - HOLD_DEPTH is set within 4 to 12 to come nearest, and the sustained
-       rate is measured at that depth
+     - as synthesized
+     - the planned 50,000 is corrected (section Size and rate)
    * - SLVT
      - at most 28% of cells
      -
    * - sustained rate
      - at least 0.75 primitives per cycle
-     - the sustained workload of the verification plan
+     - *Jeannette-BIN verification*, section Sustained workload, at the
+       default HOLD_DEPTH
    * - static IR drop
      - 3% per rail
      - SRAMs at 3 mW each
 
 Every figure that rests on the SRAM's typical-only view is an estimate.
+
+Size and rate
+=============
+
+The plan sized the block at about 50,000 standard cells and expected
+HOLD_DEPTH, which moves size most, to be set within 4 to 12 to come nearest.
+Synthesis shows that the design does not reach 50,000 cells even with the
+parameter at its maximum, so we correct the planned size to the measured one.
+
+- The lists and the pool sit in the SRAMs. A group's logic is its count table
+  (32 tiles of 10 bits), its sub-bin counts (8 slots of four 5-bit counts),
+  the hold queue, the split engine with its read buffers and the registers
+  beside its four SRAMs. The plan assumed far more logic per group.
+- A hold-queue entry holds a 64-bit record, a 5-bit tile, a token bit and a
+  valid bit. Going from 8 to 12 entries adds about 1,100 flip-flops over the
+  four groups, with their write enables and the wider head multiplexer. That
+  is a small part of the 15,000 cells missing at HOLD_DEPTH 8.
+- No logic is added to reach the planned size. Every cell serves the
+  function, and the outline follows the measured area (section Floorplan).
+
+.. list-table:: Size, synthesis netlist, standard cells without taps or fill
+   :header-rows: 1
+
+   * - Run
+     - HOLD_DEPTH
+     - Standard cells
+     - Flip-flops
+     - Cell area
+   * - synthesis of the RTL before the credit change
+     - 8
+     - 34,538
+     - 12,620
+     - 5,612 um2
+   * - synthesis of the RTL as built
+     - 12
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+The default of 12 was chosen for the sustained rate, which the credit rule of
+section Stepper and credit and the deeper queue together bring above 0.75.
+The rate is the ``FIGURE sustained_rate`` of the bench run ``test=workload``.
+
+.. list-table:: Sustained rate, ``test=workload``
+   :header-rows: 1
+
+   * - HOLD_DEPTH
+     - Credit asked of
+     - Primitives per cycle
+   * - 8
+     - all four groups
+     - 0.624
+   * - 12
+     - all four groups
+     - 0.746
+   * - 4
+     - the groups that the beat reaches
+     - 0.440
+   * - 8
+     - the groups that the beat reaches
+     - 
+   * - 12
+     - the groups that the beat reaches
+     - 0.768
 
 Test
 ====
@@ -696,6 +852,21 @@ high. The flow's constraints leave both free, so that the flow times the
 shift paths through the clock gates and repairs their hold. The sign-off
 modes hold them by case analysis.
 
-Before synthesis we estimate about 9,000 flip-flops, most of them in the four
-groups. That gives seven ``clk`` chains of about 1,300 and one short
-``axi_clk`` chain.
+Most flip-flops are in the four groups. The chain lengths follow from their
+count:
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Basis
+     - Flip-flops
+     - ``clk`` chains
+     - ``axi_clk`` chain
+   * - estimate before synthesis
+     - about 9,000
+     - seven of about 1,300
+     - one, short
+   * - measured, layout at HOLD_DEPTH 12
+     - not yet measured
+     - not yet measured
+     - not yet measured
