@@ -7,7 +7,9 @@ it: area and pins against the floorplan, budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Each
 finding below was shown with a failing case, and the plan was fixed before
 any RTL was written. Findings 1 to 12 come from the first review and 13 to 17
-from a second reading of the plan against the requirements.
+from a second reading of the plan against the requirements. Finding 18 comes
+from the review of the credit rule, which was changed after the sustained
+workload first ran on the RTL.
 
 Bench runs are named by their ``test`` plusarg. The Murphi models run with
 ``make model`` and are described in the protocol models notes.
@@ -164,11 +166,61 @@ Bench runs are named by their ``test`` plusarg. The Murphi models run with
        register file is out of reset.
      - test=resets from a random start state, make check-xreset
    * - 17
-     - The trace and flush outputs would have only 70 ps left if the 350 ps
-       insertion counted against their 420 ps.
-     - none
-     - Does not hold, because the port budgets count from the mean clock
-       arrival at the block's registers, not from the ``clk`` pin. Port
-       registers stay near the mean arrival, beside their pins, with only
-       the reset gate after them.
+     - With the 350 ps insertion counted against the output budgets, the
+       trace and flush outputs would keep 70 ps and the list outputs 120 ps,
+       too little at the slow corner.
+     - none, the case does not hold
+     - No change. Sign-off counts the port budgets from the mean clock
+       arrival at the block's registers, so insertion does not reduce them.
+       The port registers stay on the main tree beside their pins, with only
+       the port-enable gate after them.
      - sign-off output slack and port-register skew, make check-clock
+   * - 18
+     - The sustained workload reaches 0.624 primitives per cycle at
+       HOLD_DEPTH 8, below the required 0.75. Every beat asks all four
+       groups for credit, so a queue held behind a split also stops windows
+       that never reach it. Credit stalls take 1,638 of about 4,350 binning
+       cycles.
+     - serious
+     - A beat asks credit only of the groups that it can add a queue entry
+       to (its valid slots, all four for a token), with the allowance kept
+       at 3, and HOLD_DEPTH is set to 12. The rate rises to 0.768. The
+       bound per group is unchanged, as worked below.
+     - test=workload (``FIGURE sustained_rate``), test=split at HOLD_DEPTH
+       4, 8 and 12 with the queue's overflow assertion, the pipeline
+       model's credit run in make model
+
+Credit rule of finding 18
+=========================
+
+A group's ``credit_free`` is its FIFO's own count register. A beat issued at
+edge k enters the FIFO at edge k + 2, so a check at edge e misses the beats
+issued at e - 2 and e - 1. With the beat issued at e, at most three entries
+land on a count seen as at least 4. A beat that skips a group adds nothing to
+that group's queue, so asking only the groups that a beat reaches leaves the
+bound of every group as it was.
+
+We recompute the bound for a window that targets one group after three beats
+that targeted another, with HOLD_DEPTH 12. Group 0's head is blocked in its
+stage register. The beats of edges e - 3, e - 2 and e - 1 go to group 0
+alone, and the window of edge e goes to group 1 alone.
+
+- At its check for edge e - 1, group 0 shows 8 entries (4 free), the least
+  that lets a beat through. The beats of e - 3, e - 2 and e - 1 land at
+  e - 1, e and e + 1, and the FIFO reaches 11 of 12, so one entry stays
+  free. With the blocked head in the stage, the group holds 12 entries.
+- At edge e, group 0 shows 9 entries (3 free) and is not asked. Group 1
+  shows at least 4 free and has no beat in flight. The window lands at
+  e + 2 and leaves group 1 at least 3 free.
+- Under the old rule group 0's 3 free entries would have stopped the window
+  at e, although it adds nothing to group 0. Those stalls are what the
+  workload lost.
+
+A pass-end token still asks all four groups, because it enters every queue
+that holds an entry.
+
+The pipeline model in *Protocol models* has one group, so it checks the
+allowance and not the choice of groups. It counts the head in its queue and
+returns the count one cycle later than the RTL. With an allowance of 3 its
+queue fills to exactly HOLD_DEPTH, and with 2 it overflows, so 3 is the
+smallest allowance that it allows.
