@@ -15,7 +15,8 @@ the rasterizer, one entry per cycle.
 
 The block is flat in ASAP7 and runs at 1.0 GHz. It holds 16 SRAM macros
 (``fakeram_256x64``, 256 words of 64 bits) and the standard cells given in
-section Size and rate. The GPU carries two of them, one for each geometry front end.
+section Size and rate. The GPU carries two of them, one for each geometry
+front end.
 
 The ports, record formats and registers are given in *Jeannette-BIN
 interface*.
@@ -272,9 +273,13 @@ room. If any of them holds 16 entries, the head writes nothing and stays
 whole in the stage with the sub-bin-full cause. Once the check has passed,
 each pool bank takes one of the head's remaining quadrants in every cycle in
 which the split engine leaves that bank free. Bank 0 takes quadrant 0 before
-quadrant 3, and bank 1 takes quadrant 1 before quadrant 2, so a four-quadrant
-head, bypassing or not, stays at the head for at least two cycles. A flush thus
-never finds an entry half written.
+quadrant 3, and bank 1 takes quadrant 1 before quadrant 2. A four-quadrant
+append, bypassing or not, thus writes at most two quadrants a cycle and waits
+at the head for the rest. A flush never finds an entry half written.
+
+The rules of this section and of the drain's pass-end marks were settled with
+the models described in *Protocol models*, section Decisions the models
+needed.
 
 Where two requests meet, the fixed priorities are:
 
@@ -451,8 +456,9 @@ register can sample a reset edge inside its setup window.
 After each core reset the core masks the register-file controls (ENABLE and
 TRACE_SELECT.ENABLE taken as 0, FLUSH and COUNTER_CLEAR dropped without being
 counted) and holds ``prim_ready`` low until three ``axi_clk`` edges have
-passed and the register file is out of its own synchronous reset. Without this mask the core would
-run, for up to two ``clk`` edges, on controls that were never reset.
+passed and the register file is out of its own synchronous reset. Without
+this mask the core would run, for up to two ``clk`` edges, on controls that
+were never reset.
 
 Minimum reset length
 --------------------
