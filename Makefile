@@ -12,6 +12,9 @@ CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,\
 .PHONY: all
 all: gds
 
+# A stage that fails after writing its output must not leave it behind as up to date.
+.DELETE_ON_ERROR:
+
 # CONTENT STAMPS
 # A stamp file is rewritten only when the content of its inputs, or the output of its command,
 # changes. Rules that depend on it therefore rerun after an edit, but not after a fresh checkout
@@ -52,6 +55,11 @@ VT_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/place.v
 check-vt: $(SYNTH_NETLIST)
 	python3 scripts/cell_report.py $(VT_NETLIST) --liberty $(CELL_LIBERTY) --slvt-max 28
 
+# PICTURE
+.PHONY: doc-picture
+doc-picture: $(LAYOUT_DIR)/layout.png
+	cp $< doc/layout.png
+
 # POWER SOURCES
 # The grid script places the bumps over the M9 straps of the outline it is given. Sign-off reads
 # them from a committed copy, which this rule refreshes after the outline changes.
@@ -72,8 +80,7 @@ signoff: gds check-vt check-floorplan check-clock check-scan check-xreset
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # CI
-# Mutants join the checks once the bench passes, and coverage once the RTL is frozen.
-CI_CHECKS = lock,design,bench
+CI_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff
 ci:

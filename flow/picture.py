@@ -1,26 +1,89 @@
 import os
+import re
 
 import pya
 
 environment = os.environ
-view = pya.LayoutView()
-view.load_layout(environment["PICTURE_GDS"], False)
-view.load_layer_props(os.path.join(environment["PLATFORM_DIR"], "KLayout", "asap7.lyp"))
+layout = pya.Layout()
+layout.read(environment["PICTURE_GDS"])
+top = layout.top_cell()
 
-# Metal from M3 to M7 only, each in a colour of its own: the rails and cells below are solid
-# at this scale, and the M8 and M9 mesh would cover everything.
-colours = {30: 0x3060ff, 40: 0xff4040, 50: 0x40c040, 60: 0xffa020, 70: 0xc060ff, 235: 0xffffff}
-layer = view.begin_layers()
-while not layer.at_end():
-    properties = layer.current()
-    colour = colours.get(properties.source_layer) if properties.source_datatype == 0 else None
-    properties.visible = colour is not None
-    if colour is not None:
-        properties.fill_color = colour
-        properties.frame_color = colour
-        properties.dither_pattern = 1
-    view.set_layer_properties(layer, properties)
-    layer.next()
+# OUTLINES
+# Cells and SRAMs are drawn as outlines on layers of the picture's own, each group's logic in a
+# colour of its own, so that the band, the channels and the logic read at 900 px.
+group_layers = [layout.layer(1000 + group, 0) for group in range(4)]
+shared_layer = layout.layer(1004, 0)
+sram_layer = layout.layer(1005, 0)
+label_layer = layout.layer(1006, 0)
+die_layer = layout.layer(1007, 0)
+
+# The SRAMs are black boxes in the GDS, so their outlines come from the LEF's size.
+macro_sizes = {}
+for path in environment["MACRO_LEFS"].split():
+    with open(path) as lef:
+        for name, width, height in re.findall(r"^MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read(), re.S | re.M):
+            macro_sizes[name] = pya.DBox(0, 0, float(width), float(height))
+
+srams = []
+black_boxes = []
+for instance in top.each_inst():
+    master = instance.cell.name
+    if master in macro_sizes:
+        box = (instance.dcplx_trans * macro_sizes[master]).to_itype(layout.dbu)
+        srams.append(box)
+        top.shapes(sram_layer).insert(box)
+        black_boxes.append(instance)
+        continue
+    if master.startswith(("VIA", "FILLER", "DECAP", "TAPCELL")):
+        continue
+    group = re.match(r"u_group([0-3])\.", str(instance.property(1)))
+    layer = group_layers[int(group.group(1))] if group else shared_layer
+    top.shapes(layer).insert(instance.bbox())
+top.shapes(die_layer).insert(top.bbox())
+for instance in black_boxes:
+    instance.delete()
+
+# The SRAMs stand in four clusters of two columns, lists below and pools above.
+columns = sorted({box.left for box in srams})
+rows = sorted({box.bottom for box in srams})
+for box in srams:
+    column = columns.index(box.left)
+    kind = "pool" if rows.index(box.bottom) else "list"
+    label = pya.Text(f"g{column // 2}\n{kind}{column % 2}", box.center().x, box.center().y)
+    label.halign = pya.HAlign.HAlignCenter
+    label.valign = pya.VAlign.VAlignCenter
+    top.shapes(label_layer).insert(label)
+
+view = pya.LayoutView()
+view.show_layout(layout, True)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("text-font", "1")
+view.set_config("default-text-size", "4")
+view.clear_layers()
+
+# LAYERS
+# Of the wiring only M7 is shown, lightly, for the long nets across the block.
+styles = [
+    (group_layers[0], 0xe07a7a, 0),
+    (group_layers[1], 0x6f9fe0, 0),
+    (group_layers[2], 0x6cbf6c, 0),
+    (group_layers[3], 0xe0b050, 0),
+    (shared_layer, 0xc8c8c8, 0),
+    (layout.layer(70, 0), 0xd8cce8, 0),
+    (sram_layer, 0x44557a, 0),
+    (die_layer, 0x000000, 1),
+    (label_layer, 0xffffff, 0),
+]
+for layer, colour, dither in styles:
+    properties = pya.LayerPropertiesNode()
+    info = layout.get_info(layer)
+    properties.source = f"{info.layer}/{info.datatype}@1"
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = dither
+    view.insert_layer(view.end_layers(), properties)
 
 view.max_hier()
 view.zoom_fit()
