@@ -21,6 +21,7 @@ corner_libs = $(foreach vt,RVT LVT SLVT,\
   $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 export SLOW_LIBS = $(call corner_libs,SS) $(NLDM)/fakeram_256x64.lib
 export FAST_LIBS = $(call corner_libs,FF) $(NLDM)/fakeram_256x64.lib
+export TYPICAL_LIBS = $(call corner_libs,TT) $(NLDM)/fakeram_256x64.lib
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp33*_ASAP7* DFFHQx4* DFFL* SDFL* ICG* DHL* DLL*
 
 # FLOORPLAN

@@ -32,6 +32,11 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
+foreach corner {slow fast} {
+  puts "CORNER $corner"
+  report_checks -path_delay max -corner $corner -format slack_only
+  report_checks -path_delay min -corner $corner -format slack_only
+}
 report_design_area
 report_clock_latency
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout capacitance slew}

@@ -30,6 +30,11 @@ report_design_area
 report_tns
 report_wns
 report_worst_slack -max
+foreach corner {slow fast} {
+  puts "CORNER $corner"
+  report_checks -path_delay max -corner $corner -format slack_only
+  report_checks -path_delay min -corner $corner -format slack_only
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set timing_report $::env(LAYOUT_DIR)/place_timing.rpt
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end > $timing_report
