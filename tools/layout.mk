@@ -54,6 +54,33 @@ export CHECK_SDC ?= $(FLOW_SDC)
 check-placed:
 	$(call run_stage,check_placed)
 
+# HAND-OFF
+# Each corner's timing view is written in a session of its own, from the functional constraints
+# without set_driving_cell, which the view would otherwise count into every arc.
+HANDOFF_DIR = build/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+
+define handoff_corner
+	@echo "hand-off: $(1) corner"
+	@HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(2)" HANDOFF_SDC=$(HANDOFF_WORK)/$(TOP).model.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -30 $(HANDOFF_WORK)/$(1).log; exit 1; }
+	@! grep -E '\[WARNING $(SDC_UNMATCHED)\]' $(HANDOFF_WORK)/$(1).log || \
+	  { echo "hand-off: the $(1) session read constraints that match nothing"; exit 1; }
+endef
+
+.PHONY: handoff
+handoff: $(LAYOUT_DIR)/final.gds
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_WORK)
+	@grep -v '^set_driving_cell' constraints/$(TOP).func.sdc > $(HANDOFF_WORK)/$(TOP).model.sdc
+	$(call handoff_corner,slow,$(SLOW_LIBS))
+	$(call handoff_corner,typical,$(TYPICAL_LIBS))
+	$(call handoff_corner,fast,$(FAST_LIBS))
+	@cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	@cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	@cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR)
+
 .PHONY: floorplan place cts grt route final gds layout-picture
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/place.odb
