@@ -811,9 +811,10 @@ parameter at its maximum, so we correct the planned size to the measured one.
      - not yet measured
      - not yet measured
 
-The default of 12 was chosen for the sustained rate, which the credit rule of
-section Stepper and credit and the deeper queue together bring above 0.75.
-The rate is the ``FIGURE sustained_rate`` of the bench run ``test=workload``.
+The default of 12 was chosen for the sustained rate. Neither the credit rule
+of section Stepper and credit nor the deeper queue brings the rate above 0.75
+alone, and together they do. The rate is the ``FIGURE sustained_rate`` of the
+bench run ``test=workload``, with the bench built at the depth shown.
 
 .. list-table:: Sustained rate, ``test=workload``
    :header-rows: 1
@@ -832,7 +833,7 @@ The rate is the ``FIGURE sustained_rate`` of the bench run ``test=workload``.
      - 0.440
    * - 8
      - the groups that the beat reaches
-     - 
+     - 0.633
    * - 12
      - the groups that the beat reaches
      - 0.768
