@@ -778,8 +778,10 @@ Size and rate
 
 The plan sized the block at about 50,000 standard cells and expected
 HOLD_DEPTH, which moves size most, to be set within 4 to 12 to come nearest.
-Synthesis shows that the design does not reach 50,000 cells even with the
-parameter at its maximum, so we correct the planned size to the measured one.
+Synthesis at HOLD_DEPTH 8 falls about 15,000 cells short of that, and the
+largest depth adds only a small part of the gap, so the design does not reach
+50,000 cells even with the parameter at its maximum. We therefore correct the
+planned size to the measured one.
 
 - The lists and the pool sit in the SRAMs. A group's logic is its count table
   (32 tiles of 10 bits), its sub-bin counts (8 slots of four 5-bit counts),
@@ -787,8 +789,7 @@ parameter at its maximum, so we correct the planned size to the measured one.
   beside its four SRAMs. The plan assumed far more logic per group.
 - A hold-queue entry holds a 64-bit record, a 5-bit tile, a token bit and a
   valid bit. Going from 8 to 12 entries adds about 1,100 flip-flops over the
-  four groups, with their write enables and the wider head multiplexer. That
-  is a small part of the 15,000 cells missing at HOLD_DEPTH 8.
+  four groups, with their write enables and the wider head multiplexer.
 - No logic is added to reach the planned size. Every cell serves the
   function, and the outline follows the measured area (section Floorplan).
 
