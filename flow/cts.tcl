@@ -33,9 +33,9 @@ run_hook cts_options
 clock_tree_synthesis {*}$cts_options
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a leaf buffer of its own beside its clock pin, a copy of the nearest leaf
-# buffer of its own ungated clock, fed from the same net, so that it sits at the depth of the
-# registers around it.
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the same net as the
+# nearest leaf buffer of its own ungated clock, so that it sits at the depth of the registers
+# around it. The SRAM clock pin loads about 25 fF, so that buffer is the strongest of the tree.
 proc tree_source {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -60,6 +60,7 @@ foreach net [$block getNets] {
   }
 }
 set sram_buffers 0
+set sram_buffer_master [$db findMaster [lindex $::env(CTS_BUFFERS) 0]]
 dict for {inst original} $sram_clocks {
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -80,7 +81,7 @@ dict for {inst original} $sram_clocks {
   if {$best eq ""} {
     error "no leaf buffer of [$original getName] for [$inst getName]"
   }
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_[incr sram_buffers]]
+  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_[incr sram_buffers]]
   $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
