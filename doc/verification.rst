@@ -1,0 +1,499 @@
+==========================
+Jeannette-BIN verification
+==========================
+
+We verify the block with a reference model in Python and one self-checking
+top-level testbench. Both are written from *Jeannette-BIN specification* and
+*Jeannette-BIN interface*, not from the RTL. The model bins a primitive
+stream and gives, for every pass, each tile's entries in order and, where no
+flush cuts the pass, the drained beats. A generator runs the model on the
+stimulus of every bench run and writes both into hex files that the bench
+reads. The bench drives the ports of ``jeannette_bin``, compares what comes
+out with the model, and ends each run with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Reference model
+===============
+
+``model/binner_model.py`` follows the specification's Setup, Group and Drain
+sections:
+
+- whole pixels by arithmetic shift, the bounding box, the cull test and the
+  clamped tile range
+- one record per tile with the box clipped to the tile, and the quadrants
+  that the clipped box overlaps
+- per tile, primary mode up to 16 entries and a split at the 17th append,
+  with eight pool slots per group and 16 entries per sub-bin
+- the drain order: tiles 0 to 127, a primary tile's list as sub-bin 0, a
+  split tile's quadrants 0 to 3 as sub-bins 4 to 7, last-in-list on every
+  list, last-in-pass on the drain's last beat, and the marker beat of an
+  empty drain
+
+The model does not say when a flush is granted. A pass whose appends would
+fill a sub-bin or the pool is marked as needing a flush, and for such a pass
+the model gives only the per-tile sequences.
+
+Cases
+=====
+
+``tests/cases/generate.py`` builds the stimulus of every run from fixed
+seeds, runs the model and writes five files per case set. ``--check``
+regenerates them in memory and fails when a committed file differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Content
+   * - ``NAME.stim.hex``
+     - one primitive a line: ``prim_data``, its pass, whether it is culled,
+       its append count and the idle cycles the bench leaves before it
+   * - ``NAME.records.hex``
+     - every tile's entries, pass by pass, each with its quadrant mask
+   * - ``NAME.index.hex``
+     - start and length of each tile's entries in each pass
+   * - ``NAME.beats.hex``
+     - the expected beats of every pass that needs no flush
+   * - ``NAME.summary.hex``
+     - counts, and per pass: whether it is exact, its flush policy, the
+       traced group, the model's split count and its appends
+
+Testbench
+=========
+
+``tb/jeannette_bin_tb.sv`` (with ``tb/bench_tests.svh``) instantiates the
+design once as ``dut`` with its default parameters. The run is chosen by
+``+test=NAME`` and, for the random runs, ``+seed=N``. The clock period comes
+from ``+period_ns``. The bench uses no DPI, writes no file and reads only
+``tests/cases``.
+
+Every input is driven, and every output sampled, at the falling edge of its
+clock: ``clk`` for the primitive and list ports, ``s_axi_aclk`` for the
+AXI4-Lite master. A handshake seen at a falling edge completes at the next
+rising edge. This keeps the bench free of races with the design in any
+simulator.
+
+Checks
+------
+
+The checks below run in every run.
+
+- **Beats.** In a pass that needs no flush, every beat must equal the
+  model's, in order, and the pass must have exactly the model's beats and
+  split tiles.
+- **Entries across drains.** In every pass, flush or not, each tile's
+  beats across the pass's drains must be its appended entries, each exactly
+  once and in order. A primary list is the next run of entries. A split
+  tile's quadrant lists are the next run filtered by quadrant, with every
+  entry in exactly the quadrants that its box overlaps, and the run holds at
+  least 16 entries. At the end of the pass's normal drain every tile must be
+  used up. This checks the clipped boxes, the tags and the credit rule end to
+  end, since a lost append leaves a tile short.
+- **Framing.** Tiles ascend within a drain, a tile is drained whole or by
+  quadrant but not both, sub-bins ascend, no list exceeds 16 beats,
+  last-in-list closes every list, last-in-pass closes the drain, a marker
+  beat is all zero and alone, reserved bits are zero, and the flush bit is
+  the same on every beat of a drain. A flush drain needs an earlier FLUSH
+  write, and a normal drain needs an accepted end-of-pass primitive.
+- **Handshakes.** ``list_data`` holds and ``list_valid`` stays high while
+  ``list_ready`` is low. No primitive is accepted after an end-of-pass
+  primitive until the last beat of that pass's normal drain is offered, nor
+  during any drain until its last beat is offered, nor while ENABLE is 0.
+  ``prim_ready``, ``list_valid`` and ``flush_req`` are never unknown out of
+  reset.
+- **Resets.** From the moment a reset is asserted its domain's handshake
+  outputs are low, checked just after the assertion and after every
+  ``clk`` edge while it is held. In a core reset ``trace_data`` and
+  ``flush_req`` are zero from the second ``clk`` edge, and ``s_axi_aclk``
+  has no rising edge after the second. After ``rst_n`` rises, the first
+  rising edge of ``s_axi_aclk`` must come at the fifth or sixth ``clk`` edge
+  (at the first to fourth in ``test_mode``), and ``prim_ready`` stays low
+  until three ``s_axi_aclk`` edges have passed.
+- **Flush requests.** ``flush_req`` must stay low in a pass that the model
+  bins without overflow.
+- **Counters and STATUS.** At the end of each run the bench reads every
+  counter and compares it with its own tally: accepted and culled
+  primitives and appends from the stimulus, splits from the split tiles
+  drained, flush requests from the rising edges of ``flush_req``, drained
+  entries and input stalls at the ports, and ignored flushes as FLUSH writes
+  less flush drains. STATUS must read zero at rest. A tally that a reset
+  makes uncertain (input stalls after a core reset) is skipped until the
+  next counter clear.
+- **Trace.** Bits 31:23 are zero, bits 19:18 name the selected group, the
+  mode is never 3, a count is at most 16, bit 21 follows ``flush_req``
+  within two cycles, and the word is zero while the trace is disabled. The
+  checks pause while TRACE_SELECT is being written, since the switch cycle
+  is free.
+- **AXI4-Lite.** Every response is OKAY, no response comes without a
+  request outstanding, and ``s_axi_rdata`` holds while ``s_axi_rvalid`` is
+  high and ``s_axi_rready`` low.
+- **Watchdogs.** A run fails after 6,000 cycles without progress while it
+  waits for a primitive or a drain, and after 400,000 cycles in all.
+
+Flush responder
+---------------
+
+When ``flush_req`` rises, the bench answers with a CONTROL write of ENABLE
+and FLUSH according to the policy that the generator gives the pass. A
+request still standing 300 cycles after the answer is a failure, and the
+bench writes FLUSH again to finish the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Policy
+     - Answer
+   * - sweep
+     - after 0, 1, ... 15 ``clk`` cycles, one offset per request in turn
+   * - mid-split
+     - as soon as the traced group's split engine shows busy
+   * - double
+     - FLUSH written twice back to back, so the second is ignored
+   * - late
+     - after 48 cycles, so the stepper has run out of credit
+   * - random
+     - after 0 to 40 cycles, and one time in four written twice
+
+Runs
+====
+
+The sign-off bench runs these ten entries, each with ``+period_ns=1``
+appended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - the sustained workload below. Prints ``FIGURE sustained_rate R``.
+   * - ``+test=footprint``
+     - every footprint class: inside a tile, on tile edges and corners,
+       across a vertical edge, a horizontal edge and a corner, larger
+       boxes up to the full screen, boxes clamped at each screen edge and at
+       the coordinate limits, boxes off each edge (culled), degenerate
+       triangles, and each vertex taking the minimum and maximum. Five
+       passes, the last ending on a culled primitive. Each pass traces one
+       group, and every trace append must carry the next count of its tile.
+   * - ``+test=split``
+     - a burst of 30 appends into one tile through its split, all eight pool
+       slots of group 0 in one pass, two split tiles of group 0 fed by wide
+       primitives on consecutive cycles, full-screen primitives over split
+       tiles, and four groups splitting at once from corner-crossing
+       primitives
+   * - ``+test=overflow``
+     - sub-bin overflow repeated 16 times with the sweep policy, pool
+       overflow in each group, credit run out behind a blocked head with a
+       large primitive waiting, an end-of-pass primitive blocked by a full
+       sub-bin with the next pass right behind, a flush granted mid-split,
+       FLUSH written twice, FLUSH at rest and FLUSH during a normal drain.
+       At the first request of the five passes with a single cause, STATUS
+       must show FLUSH_REQ and exactly that cause.
+   * - ``+test=passes``
+     - passes back to back with no idle cycle, an empty pass, a pass ending
+       on a culled primitive, two passes over the same tiles and list
+       addresses with different records, single-primitive passes, a
+       full-screen end-of-pass primitive and three empty passes in a row
+   * - ``+test=backpressure``
+     - three workload-like passes with idle gaps on the input, drained at 50%
+       ``list_ready``, then held for 150 cycles and alternating, then held
+       while STATUS must show DRAINING and PASS_END_PENDING
+   * - ``+test=axi``
+     - reset values, byte strobes, address before data and data before
+       address, writes to read-only and unmapped addresses, FLUSH with
+       ``flush_req`` low, the trace word at rest for each group, a read and
+       a write of one register in one cycle, counters after traffic,
+       COUNTER_CLEAR and a counter read in one cycle, and two sweeps of a
+       single stall cycle against a counter read and against COUNTER_CLEAR
+   * - ``+test=resets``
+     - power-up with both resets released together and ``prim_valid`` high,
+       then each reset alone and both together in mid-traffic with a read
+       response pending, at the minimum lengths, in each ``clk`` cycle of an
+       ``axi_clk`` cycle, with a primitive and a register access in the
+       first cycle after each release, a core reset in the middle of a
+       drain, an AXI reset just before the edge that takes a FLUSH write,
+       and both resets in ``test_mode`` followed by a pass
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - nine passes of random footprints around a wandering hot spot, with
+       idle gaps, random ``list_ready``, random flush answers, FLUSH writes at
+       any time, counter reads during traffic and trace group changes
+
+For the two sweeps in the axi run, ENABLE is cleared and the bench raises
+``prim_valid`` for exactly one cycle at a chosen offset from the AXI
+handshake, so that one stall is counted. Ordered by offset, the outcomes
+must change once: stalls before the read's sample are counted in it and
+later ones are not, and a stall after the clear survives it while earlier
+ones do not. The exact crossing cycle is not fixed by the specification and
+is not checked.
+
+Review findings and cases
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Finding or case
+     - Run
+   * - end of pass leaves the input open
+     - passes, and the end-of-pass check in every run
+   * - a flush drain starts with work in flight
+     - overflow (sweep, mid-split, double), random
+   * - the hold queue stalls too late
+     - split at HOLD_DEPTH 4, 8 and 12, and the entry check in every run
+   * - held appends never leave after a flush
+     - overflow (sub-bin and pool overflow with further appends)
+   * - direct pool appends collide
+     - split (wide primitives over two split tiles of group 0), with the
+       SRAM model's one-access check
+   * - the platform's SRAM model ORs writes
+     - passes (two passes over the same addresses)
+   * - handshake outputs outlive a reset
+     - resets
+   * - case 1, a granted flush deadlocks without credit
+     - overflow, third pass (late policy)
+   * - case 2, a flush drain reopens the input
+     - overflow, fourth and fifth passes
+   * - case 3, asynchronous assertion during a FLUSH write
+     - resets, last scenario (functional outcome only, see below)
+   * - case 4, controls never reset at power-up
+     - resets, power-up scenario
+
+Sustained workload
+==================
+
+The sustained workload is fixed by ``workload()`` in
+``tests/cases/generate.py``, seeded with 7 and drawn with Python's
+``random.Random``. It has eight passes. Each pass is one scene, drawn in this
+order:
+
+1. Two or three background triangles, 70 to 300 pixels wide and 50 to 150
+   high, anywhere on screen and up to 40 pixels beyond it.
+2. A sparse mesh in the tile rows that the dense object leaves free, up to
+   two tile rows high and 150 to 300 pixels wide, with cells 24 to 32
+   pixels wide and about 28 high.
+3. A dense mesh over an 8 by 4 tile region (256 by 128 pixels) whose first
+   tile is at x 0 to 8 and y 0 to 4. Its cells are 14 to 16 pixels wide,
+   and their height grows from 0.85 to 1.1 times the width from top to
+   bottom, as on a surface seen in perspective. Interior vertices are moved
+   by up to 20% of a cell. The mesh is drawn row by row, left to right, two
+   triangles per cell, so consecutive primitives are neighbours.
+4. Four to nine small triangles wholly off screen, which are culled.
+
+A scene that the model finds to need a flush is discarded and drawn again
+from the same random sequence, so no flush occurs in the run. The last
+primitive of each scene carries the end-of-pass flag, and primitive indices
+count from 1.
+
+.. list-table:: Workload as generated
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - primitives
+     - 2,717 in 8 passes (299 to 357 a pass)
+   * - footprints
+     - 675 one tile, 1,283 two tiles, 677 a 2x2 window, 29 larger, 53 culled
+   * - appends
+     - 6,502
+   * - splits
+     - 222 (18 to 32 a pass, at most 8 a group)
+   * - largest tile
+     - 24 to 30 appends a pass
+   * - fullest sub-bin
+     - 13 to 16 entries
+
+The dense mesh reaches 17 appends in nearly every tile of its region while
+it is still being drawn. Later triangles land in those tiles during their
+splits and go through the hold queue.
+
+The bench presents the next primitive in every cycle, including right after
+an end-of-pass primitive, and holds ``list_ready`` high. For pass p, let
+N_p be the primitives accepted and C_p the ``clk`` cycles from its first to
+its last acceptance, both included. The run prints
+
+::
+
+   R = sum(N_p) / sum(C_p)
+
+as ``FIGURE sustained_rate R`` with three decimals, so drains and the
+pass-end stall are excluded. The specification requires R >= 0.75 at the
+chosen HOLD_DEPTH. The run also reports how many binning cycles the split
+engine of group 0 was busy, from the trace. This run's activity is the one
+used for power.
+
+Hold depth
+==========
+
+The sign-off bench cannot override parameters. ``tests/run_depths.sh``
+builds the same bench with ``-DBENCH_HOLD_DEPTH=4`` and ``12``, which the
+bench passes to ``dut`` as HOLD_DEPTH, and runs ``+test=split`` and
+``+test=workload`` at each depth. It needs no make, runs from any folder, and
+exits non-zero when a run fails. ``DEPTHS="4 8 12"`` adds depth 8.
+
+Simulators
+==========
+
+Sign-off builds the bench with Verilator (``--binary --timing``) and runs
+each entry of ``design.json``. The team's simulator runs the same entries,
+in four-state, through ``tools/bench_sim.sh``, which also runs the resets
+run from three random start states of the design. The random start is given
+to the design only. Verilator starts every register at zero, and sign-off's
+gate-level runs add three random starts and an all-ones start of their own.
+
+For our own runs the clock gate comes from the ASAP7 kit's cell models
+(``asap7sc7p5t_SEQ_RVT_TT_220101.v`` in the platform), which we do not copy
+into the repository, and the SRAMs from ``models/fakeram_256x64.sv``.
+
+Results
+=======
+
+.. list-table:: Bench runs in Verilator, default HOLD_DEPTH (12)
+   :header-rows: 1
+
+   * - Run
+     - Primitives
+     - Entries drained
+     - Passes
+     - Flush drains
+     - Cycles
+     - Result
+   * - workload
+     - 2,717
+     - 10,408
+     - 8
+     - 0
+     - 14,737
+     - pass
+   * - footprint
+     - 178
+     - 1,539
+     - 5
+     - 0
+     - 2,691
+     - pass
+   * - split
+     - 383
+     - 1,002
+     - 3
+     - 0
+     - 1,841
+     - pass
+   * - overflow
+     - 1,609
+     - 1,656
+     - 10
+     - 27
+     - 9,699
+     - pass
+   * - passes
+     - 128
+     - 392
+     - 17
+     - 0
+     - 3,003
+     - pass
+   * - backpressure
+     - 750
+     - 2,602
+     - 3
+     - 0
+     - 8,315
+     - pass
+   * - axi
+     - 84
+     - 84
+     - 2
+     - 0
+     - 2,233
+     - pass
+   * - resets
+     - 652
+     - 1,019
+     - 10
+     - 1
+     - 4,726
+     - pass
+   * - random, seed 1
+     - 1,297
+     - 4,567
+     - 9
+     - 6
+     - 11,671
+     - pass
+   * - random, seed 2
+     - 1,698
+     - 6,956
+     - 9
+     - 7
+     - 17,617
+     - pass
+
+The ten runs take about 2 s together after the build. Every run also passes
+in the team's simulator. Sign-off's coverage over the ten runs is 99.8% of
+lines (957 of 959) and 99.8% of branches (420 of 421). The one branch left
+is the default arm of a case in the drain. Its mutant check catches 27 of
+30 mutants over all modules and 18 of 20 in control logic.
+
+.. list-table:: Sustained rate
+   :header-rows: 1
+
+   * - Stream
+     - HOLD_DEPTH 4
+     - HOLD_DEPTH 8
+     - HOLD_DEPTH 12
+   * - sustained workload
+     - 0.440
+     - 0.633
+     - 0.768
+   * - the same meshes with cells too large to split
+     -
+     -
+     - 0.997
+
+The sustained workload meets the 0.75 goal only at HOLD_DEPTH 12, which is
+now the default. Without splits the input takes nearly one primitive a
+cycle, so the loss comes from the split engine and the hold queue. At depth
+12 the split engine of group 0 is busy in 1,207 of the 3,529 binning cycles.
+
+Mutants that survive
+--------------------
+
+- The clock divider's first-cycle flag inverted. A command is then taken one
+  ``clk`` cycle later. The specification does not fix the cycle in which
+  the core takes a command after the AXI handshake, so no port check sees
+  it.
+- A constant bit of one write into group 2's tile modes, and one into
+  group 1's slot table. We have not found a run that makes either
+  observable at the ports.
+- The drain's load term at the last read of a tile stuck low. We expect this
+  to change only the drain's pace, which is not checked.
+- The AXI port enable forced on in functional mode. The AXI registers are
+  still in their synchronous reset when it would act, so the ports do not
+  show it at the minimum reset length.
+
+Open items
+----------
+
+- The resets run from one of the three random start states (the third)
+  fails in the team's simulator, because assertions in the group fire at the
+  first ``clk`` edge, before the synchronous reset has acted. The bench's
+  own checks pass in that run.
+
+What is not checked
+===================
+
+- Where a flush cuts a pass, the bench checks the entries, their order and
+  their sub-bins, not the exact beat on which each flush drain cuts a tile.
+- The cycle in which a counter read or COUNTER_CLEAR meets a counter event
+  is checked only for order, as above.
+- STATUS BUSY is checked only at rest.
+- The drain's pace is not checked. The specification fixes its order and
+  framing, not the cycles between beats.
+- Review case 3 is a timing hazard. A zero-delay simulation shows only that
+  the block completes its pass after an AXI reset during a FLUSH write.
+- INPUT_STALLS is not compared across a core reset with ``prim_valid``
+  high, because the cycles in which the counter itself leaves reset are not
+  fixed at the port.
