@@ -543,8 +543,8 @@ The first row below is the estimate made before synthesis, with A_cells
 taken as 7,000 um2, which left 22,568 um2 for standard cells (31% filled
 before scan and repair). The floorplan script derives the outline from the
 measured synthesis area, scan flip-flops included, and the outline is frozen
-at RTL freeze. The second row is filled from the floorplan of the layout run
-at HOLD_DEPTH 12.
+at RTL freeze. The second row comes from the floorplan of the layout run
+at HOLD_DEPTH 12 (RTL of commit 9f2c7bd, flow of commit b8eafd6).
 
 .. list-table:: Outline
    :header-rows: 1
@@ -562,11 +562,11 @@ at HOLD_DEPTH 12.
      - 225.18 um (4,170 sites)
      - 53.9%
    * - measured, layout at HOLD_DEPTH 12
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 7,190.2 um2
+     - 34,149 um2
+     - 150.930 um (559 rows)
+     - 226.260 um (4,190 sites)
+     - 53.96%
 
 SRAM band
 ---------
@@ -806,11 +806,11 @@ planned size to the measured one.
      - 34,538
      - 12,620
      - 5,612 um2
-   * - synthesis of the RTL as built
+   * - synthesis of the RTL as built (commit 9f2c7bd)
      - 12
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 38,829
+     - 13,772
+     - 6,187 um2
 
 The default of 12 was chosen for the sustained rate. Neither the credit rule
 of section Stepper and credit nor the deeper queue brings the rate above 0.75
@@ -875,6 +875,6 @@ count:
      - seven of about 1,300
      - one, short
    * - measured, layout at HOLD_DEPTH 12
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 13,765 in chains
+     - seven of 1,955 or 1,956
+     - one of 74
