@@ -23,6 +23,7 @@ step() {
 }
 
 # SOURCES AND BENCH
+step cases python3 tests/cases/generate.py --check
 step signoff make ci-signoff
 
 # FLOW THROUGH PLACEMENT
