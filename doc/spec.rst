@@ -446,9 +446,13 @@ Each domain has a ``binner_reset_sync``: ``u_core_reset`` on ``clk`` for
 - ``port_enable`` and ``reset`` release on the same edge, the third after
   the reset port rises, so no port offers a transfer while the registers
   behind it are still in reset.
-- In ``test_mode`` the reset port drives ``reset`` directly. The port
-  enables still clear at once when the port falls, and they release on the
-  first edge after it rises.
+- In ``test_mode`` the reset port asserts ``reset`` at once, through an OR
+  beside the copy, and the copy releases it on the third edge after the
+  port rises. The port enables still clear at once when the port falls, and
+  they release on the first edge after it rises. The OR takes the place of
+  a select, because synthesis covers a select with its consensus term,
+  which leaves the raw reset wired to the D logic of every register even
+  with ``test_mode`` held low.
 
 No register outside the synchronizer sees the asynchronous assertion, so no
 register can sample a reset edge inside its setup window.

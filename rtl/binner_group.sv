@@ -57,7 +57,7 @@ module binner_group
   logic [4:0] tile_count [LOCAL_TILES];
   logic [1:0] tile_mode [LOCAL_TILES];
   logic [2:0] tile_slot [LOCAL_TILES];
-  logic [4:0] subbin_count [POOL_SLOTS][4];
+  logic [19:0] subbin_count [POOL_SLOTS];   // quadrant q in [5*q +: 5]
   logic [7:0] slot_free;
   logic       slot_available;
   logic [2:0] free_slot;                   // lowest free slot, kept ready for the count update
@@ -126,7 +126,7 @@ module binner_group
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      stage_subbin[q] = subbin_count[stage_slot][q];
+      stage_subbin[q] = subbin_count[stage_slot][5*q +: 5];
     end
   end
 
@@ -319,16 +319,16 @@ module binner_group
     if (reset || drain_clear) begin
       for (int s = 0; s < POOL_SLOTS; s++) begin
         for (int q = 0; q < 4; q++) begin
-          subbin_count[s][q] <= '0;
+          subbin_count[s][5*q +: 5] <= '0;
         end
       end
     end else begin
       for (int s = 0; s < POOL_SLOTS; s++) begin
         for (int q = 0; q < 4; q++) begin
           if (split_done && split_done_slot == 3'(s)) begin
-            subbin_count[s][q] <= split_done_count[5*q +: 5];
+            subbin_count[s][5*q +: 5] <= split_done_count[5*q +: 5];
           end else if (stage_written[q] && stage_slot == 3'(s)) begin
-            subbin_count[s][q] <= stage_subbin[q] + 5'd1;
+            subbin_count[s][5*q +: 5] <= stage_subbin[q] + 5'd1;
           end
         end
       end
@@ -579,7 +579,7 @@ module binner_group
     drain_info_split <= info_split;
     drain_info_slot <= info_slot;
     for (int q = 0; q < 4; q++) begin
-      drain_info_subbin_count[5*q +: 5] <= subbin_count[info_slot][q];
+      drain_info_subbin_count[5*q +: 5] <= subbin_count[info_slot][5*q +: 5];
     end
   end
 

@@ -43,7 +43,10 @@ module binner_reset_sync #(
   end
 
   // TEST BYPASS
+  // In test_mode the reset port asserts reset at once and the copy releases it. An OR is used
+  // rather than a select: synthesis covers a select with its consensus term, which keeps the raw
+  // reset wired to every register's D logic even with test_mode held low.
   assign port_enable = enable;
-  assign reset = test_mode ? ~reset_n : copy;
+  assign reset = copy | (test_mode & ~reset_n);
 
 endmodule
