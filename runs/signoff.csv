@@ -1,0 +1,16 @@
+name,figure,value
+jeannette_bin,bench_cycles,14606
+jeannette_bin,bench_sustained_rate,0.768
+jeannette_bin,cell_area_um2,8173.66
+jeannette_bin,core_area_um2,34072.1
+jeannette_bin,die_area_um2,34890.6
+jeannette_bin,excepted_endpoints,5090
+jeannette_bin,exceptions,10
+jeannette_bin,hold_slack_ns,0.007046
+jeannette_bin,max_delays_ns,13
+jeannette_bin,period_ns,1
+jeannette_bin,power_mw,64.1543
+jeannette_bin,setup_slack_ns,0.086922
+jeannette_bin,synth_cells,38205
+jeannette_bin,timed_endpoints,60319
+jeannette_bin,wire_length_um,342636
