@@ -566,7 +566,9 @@ module binner_drain
   end
 
   // CHECKS
-  always_ff @(posedge clk) begin
+  // Sampled on the falling edge, after the reset copy has taken its first edge, so that a random
+  // power-up state is never judged.
+  always @(negedge clk) begin
     if (!reset && info_stage_valid[INFO_STAGES-1]) begin
       assert (info_ready_valid[answer_group]);
     end

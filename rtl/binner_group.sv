@@ -648,7 +648,9 @@ module binner_group
   end
 
   // CHECKS
-  always_ff @(posedge clk) begin
+  // Sampled on the falling edge, after the reset copy has taken its first edge, so that a random
+  // power-up state is never judged.
+  always @(negedge clk) begin
     if (!reset) begin
       assert (!(append_valid && drain_active))
         else $error("group %0d: append while the drain owns the SRAMs", GROUP);

@@ -101,7 +101,9 @@ module binner_hold_queue #(
   end
 
   // CHECKS
-  always_ff @(posedge clk) begin
+  // Sampled on the falling edge, after the reset copy has taken its first edge, so that a random
+  // power-up state is never judged.
+  always @(negedge clk) begin
     if (!reset) begin
       assert (!(push && !pop && free_count == 4'd0))
         else $error("%m: push into a full hold queue");
