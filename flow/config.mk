@@ -28,6 +28,9 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp33*_ASAP7* DFFHQx4* DFFL* SDFL* ICG* DHL
 export CORE_UTILIZATION = 0.54
 export CORE_ASPECT = 1.5
 export CORE_MARGIN = 1.08
+# Outline frozen at RTL freeze, from the synthesis of commit 4a1b559 at 54.05%
+export FROZEN_CORE_WIDTH = 226.152
+export FROZEN_CORE_HEIGHT = 150.660
 export SRAM_CHANNEL = 18.0
 export MACRO_HALO = 1.0
 export TAP_DISTANCE = 25

@@ -46,6 +46,15 @@ puts "OUTLINE width sqrt([format %.1f $target_area] * $aspect) = [format %.3f [e
 puts "OUTLINE height width / $aspect = [format %.3f [expr {sqrt($target_area / $aspect)}]] um, snapped to $row_height: [format %.3f $core_height] um"
 puts "OUTLINE core [format %.3f $core_width] x [format %.3f $core_height] um, utilization [format %.2f [expr {100 * $core_utilization}]] %"
 
+# The outline was frozen at RTL freeze. Later netlists keep it, and the derivation above only
+# shows how far their area has moved from the 54% it was sized for.
+if {[info exists ::env(FROZEN_CORE_WIDTH)]} {
+  set core_width $::env(FROZEN_CORE_WIDTH)
+  set core_height $::env(FROZEN_CORE_HEIGHT)
+  set core_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+  puts "OUTLINE frozen core [format %.3f $core_width] x [format %.3f $core_height] um, utilization [format %.2f [expr {100 * $core_utilization}]] %"
+}
+
 set margin $::env(CORE_MARGIN)
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
