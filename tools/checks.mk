@@ -52,3 +52,21 @@ check-xreset-selftest:
 	$(call copy_inputs,xreset,$(XRESET_NETLISTS))
 	@python3 scripts/check_xreset.py $(XRESET_ARGS) --simulator '$(XRESET_SIM)' --work $(CHECKS_DIR)/xreset_tied \
 	  --self-test > $(CHECKS_DIR)/xreset_tied.log 2>&1; $(call summary,$(CHECKS_DIR)/xreset_tied.log)
+
+# APPEND LATENCY
+# One primitive per group after idle; the check passes at the specification's seven edges and
+# must fail when held to six (check-latency-selftest).
+LATENCY_SIM = poppy sim $(CHECK_SIM_THREADS) $(RTL_FILES) models/fakeram_256x64.sv tests/latency/append_latency_tb.sv \
+  -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v --top append_latency_tb --timescale 1ns/1ps
+
+.PHONY: check-latency check-latency-selftest
+check-latency:
+	@mkdir -p $(CHECKS_DIR)
+	@$(LATENCY_SIM) > $(CHECKS_DIR)/latency.log 2>&1; status=$$?; grep -i "latency" $(CHECKS_DIR)/latency.log; \
+	  [ $$status -eq 0 ] && grep -q "^LATENCY PASS" $(CHECKS_DIR)/latency.log
+
+check-latency-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	@$(LATENCY_SIM) +limit=6 > $(CHECKS_DIR)/latency_selftest.log 2>&1; \
+	  if grep -q "^LATENCY FAIL" $(CHECKS_DIR)/latency_selftest.log; then echo "check-latency fails when held to six edges, as it must"; \
+	  else echo "check-latency did not fail when held to six edges"; exit 1; fi
