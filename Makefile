@@ -76,7 +76,7 @@ bench:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
-signoff: gds check-vt check-floorplan check-clock check-scan check-xreset
+signoff: gds check-vt check-floorplan check-clock check-scan check-xreset check-latency
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # CI
