@@ -323,6 +323,21 @@ def split_run():
         for tile_x, tile_y, mask in ((6, 3, 0b0001), (7, 3, 0b0010), (6, 4, 0b0100), (7, 4, 0b1000)):
             tile_box(stream, tile_x, tile_y, mask, rng)
     stream.end_pass(trace_group=3)
+
+    # one tile split from pool slot 0 and then from slot 1, to show a slot written to the wrong tile
+    # Two tiles of a group fed in turn start their splits a cycle apart, so the second tile's
+    # seventeenth append reaches the queue head while its own split is still pending.
+    burst(stream, rng, 15, 4, mixed, 20)
+    for position in range(20):
+        tile_box(stream, 6, 1, mixed[position % 9], rng)
+        tile_box(stream, 4, 1, quarter[position % 4], rng)
+    stream.end_pass(trace_group=2)
+    burst(stream, rng, 1, 0, mixed, 20)
+    burst(stream, rng, 15, 4, mixed, 20)
+    for position in range(20):
+        tile_box(stream, 4, 3, quarter[position % 4], rng)
+        tile_box(stream, 4, 1, mixed[position % 9], rng)
+    stream.end_pass(trace_group=1)
     return stream
 
 
