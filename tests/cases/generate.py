@@ -346,6 +346,20 @@ def overflow_run():
     rng = random.Random(17)
     stream = Stream()
     others = [(1, 0), (3, 1), (5, 2), (8, 3), (9, 4), (11, 5), (13, 6), (2, 3), (4, 5), (6, 7)]
+    quarter = [0b0001, 0b0010, 0b0100, 0b1000]
+
+    # one append of a split tile alone at hold-queue entry 8 when the flush drain clears the lists
+    # The run starts from reset, so eight appends of the blocked tile fill entries 0 to 7 first,
+    # and the stepper stops on credit before entry 10 is written.
+    burst(stream, rng, 2, 0, quarter, 17)
+    for position in range(24):
+        tile_box(stream, 0, 0, 0b0001, rng)
+    tile_box(stream, 2, 0, 0b0010, rng)
+    for position in range(20):
+        tile_x, tile_y = [(4, 0), (6, 0), (0, 2)][position % 3]
+        tile_box(stream, tile_x, tile_y, 0b1111, rng, idle=160 if position == 0 else 0)
+    burst(stream, rng, 2, 0, quarter, 3)
+    stream.end_pass(POLICY_LATE, first_cause=subbin_cause(0))
 
     # sub-bin overflow in tile 0, quadrant 0, repeated for the offset sweep
     for position in range(17):
