@@ -38,9 +38,36 @@ taps and fill. Each run has a short record beside this file.
    * - sustained-rate
      - 9f2c7bd
      - RTL testbench
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - signoff-first-whole
+     - 9f2c7bd (RTL)
+     - whole sign-off, SIGNOFF FAIL
+     - +69.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 8113
+   * - signoff-fixed
+     - b53aeea
+     - whole sign-off, SIGNOFF PASS
+     - +86.9
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 8174
+   * - signoff-final
+     - 99774e3 (RTL), ae919b7
+     - whole sign-off, SIGNOFF PASS
+     - +86.9
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 8174
