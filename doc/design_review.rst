@@ -134,7 +134,7 @@ Bench runs are named by their ``test`` plusarg. The Murphi models run with
      - A granted flush freezes input, setup and stepper with their contents.
        The drain starts once issued beats have landed and the groups are
        settled, and the frozen windows resume after it.
-     - test=overflow (HOLD_DEPTH 8, a blocked head with four appends
+     - test=overflow (a blocked head with four appends
        behind it and a large primitive mid-walk), make model
    * - 14
      - A flush drain lifts the pass-end stall while the token still waits
