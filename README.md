@@ -95,5 +95,6 @@ Other targets:
 - The clock insertion check times the tree without the OCV derates; `clk` has 21 ps in hand
   against 350 ps.
 - Hold at the fast corner has 7.0 ps of margin.
-- Four mutants survive in control logic (26 of 30 and 18 of 20 caught, against bars of 26 and
-  14); they are listed in the verification notes.
+- Two mutants survive (29 of 30 and 19 of 20 caught, against bars of 26 and 14). One moves the
+  clk cycle in which the core takes an AXI command and the other adds a gap between tiles in
+  the drain; the specification fixes neither, and the verification notes give the reasons.
