@@ -777,6 +777,33 @@ Budgets
 
 Every figure that rests on the SRAM's typical-only view is an estimate.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 99774e3, with HOLD_DEPTH 12. Synthesis of that
+RTL gives 38,205 standard cells, 13,772 of them flip-flops. The outline was
+fixed from that synthesis and is frozen with it:
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - item
+     - width
+     - height
+     - area
+   * - core
+     - 226.152 um
+     - 150.660 um
+     - 34,072 um2
+   * - die
+     - 228.312 um
+     - 152.820 um
+     - 34,891 um2
+
+Utilization at the floorplan is 54.05%. The flow keeps this outline for every
+later netlist, including the late change. After the freeze an RTL change needs
+a reason from a report, a review or a failing test.
+
 Size and rate
 =============
 
