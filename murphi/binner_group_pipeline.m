@@ -113,7 +113,7 @@ var
   drained : array [beat_id_t] of boolean;
   last_drained : array [local_t] of beat_id_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function in_shape(s : shape_t; q : quadrant_t) : boolean;
 begin

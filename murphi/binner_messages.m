@@ -102,7 +102,7 @@ var
   drained : array [tile_t] of array [prim_t] of boolean;
   prim_pass : array [prim_t] of pass_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function group_of(x : tile_t) : group_t;
 begin
