@@ -66,3 +66,17 @@ checks, after which the layout passes.
 
 Not checked here: a macro left unplaced (the floorplan script places all 16 by name and stops
 otherwise) and a macro turned by 90 degrees.
+
+Threshold-voltage share
+-----------------------
+
+``make check-vt`` was run on a copy of the final netlist of the frozen design in which every
+RVT cell name was changed to its SLVT twin. It failed as it must:
+
+.. code-block:: text
+
+   threshold voltage                 LVT 10.3%  RVT 0.0%  SLVT 89.7%  SRAM 0.0%
+   SLVT cells are 89.7% of the standard cells, over 28%
+   make: *** [Makefile:56: check-vt] Error 1
+
+The unchanged netlist gives 5.3% and passes.
