@@ -43,6 +43,21 @@ sign-off command. It is the run that the README's figures come from.
      - 0 and 0
 
 The append latency check (``make check-latency``) was added after this run started and was run
-on its own at the same RTL: seven edges in every group, against seven. The power and IR figures
+on its own at the same RTL: seven edges in every group, against seven.
+
+The run was repeated on commit 82bc79f, after the testbench gained the tests that catch four more
+mutants. ``make signoff`` then ran every own check, the latency check included, and the sign-off
+command gave the same figures, with the record check comparing them with ``signoff.csv``:
+
+.. code-block:: text
+
+   LATENCY PASS: worst 7 edges, limit 7
+   PASS  mutants      2 of 2 items passed, 1134 s
+           note: survivor 14 (all): rtl/binner_clock_divider.sv:25: u_clock_divider.axi_first_cycle inverted
+           note: survivor 105 (control): rtl/binner_drain.sv:380: u_drain.issue_read stuck at 0 ...
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS jeannette_bin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The power and IR figures
 rest on the SRAM's typical-only Liberty view plus 0.2 mW per macro, so they are estimates.
 The fast-corner hold margin of 7.0 ps is the thinnest figure of the run.

@@ -13,8 +13,9 @@ select. The block is flat in ASAP7 at 1.0 GHz with 16 SRAM macros.
 
 ## Status
 
-The frozen design is signed off: `make signoff` gave `SIGNOFF PASS` on commit 99774e3
-(whole run `signoff-final`, see runs/), and the project's own checks below passed in that run.
+The frozen design is signed off: `make signoff` gave `SIGNOFF PASS` (29 checks passed, the
+record check among them) on commit 82bc79f, whose RTL is the frozen RTL of commit 99774e3
+(whole run `signoff-final`, see runs/). The project's own checks below passed in the same run.
 The late ECO has not been started.
 
 **RTL freeze** is at commit 99774e3. HOLD_DEPTH is 12, the synthesized netlist has 38,205
@@ -24,8 +25,8 @@ change needs a reason from a report, a review or a failing test.
 
 ## Targets
 
-Figures come from the whole sign-off run `signoff-final` on commit 99774e3 unless the run
-column names another. Slacks are worst over both modes.
+Figures come from the whole sign-off run `signoff-final` unless the run column names
+another. Slacks are worst over both modes.
 
 | target | specification | measured | run |
 |---|---|---|---|
