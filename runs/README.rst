@@ -63,7 +63,7 @@ taps and fill. Each run has a short record beside this file.
      - 0
      - 8174
    * - signoff-final
-     - 99774e3 (RTL), ae919b7
+     - 99774e3 (RTL), ae919b7 and 82bc79f
      - whole sign-off, SIGNOFF PASS
      - +86.9
      - 0
