@@ -663,8 +663,20 @@ every gated net is listed and balanced by hand.
      - 420 ps
      - 80 ps
 
-Both are measured at the slow corner on the routed database by
-``make check-clock``.
+Both insertion limits are judged on the latest clock arrival at a register
+or SRAM clock pin at the slow corner, with the 5% late derate that the
+sign-off constraints put on every cell and net, the clock tree included.
+Sign-off times the launch of every setup path on late-derated clock
+arrivals, and the chip's timer will derate this tree in the same way when it
+times paths into and out of the block, so the derated figure is the one that the chip's clock budget
+has to cover. The figure without derates is reported beside it. Skew is
+judged without the derates, because a late derate stretches every branch by
+the same 5%, and the spread between an early and a late branch is variation
+that the data paths already carry.
+
+``make check-clock`` measures all three on the routed database. It fails
+when an arrival cannot be read or when the derated insertion is no later
+than the plain one, since either means that the derate was not applied.
 
 Sign-off counts every port budget from the mean clock arrival at the block's
 registers, not from the ``clk`` pin, and the chip's tree clocks the
