@@ -44,7 +44,7 @@ another. Slacks are worst over both modes.
 | `axi_clk` insertion delay, SS | <= 420 ps | 320 ps | make check-clock |
 | skew, SS | <= 80 ps | 30 ps `clk`, 16 ps `axi_clk` | make check-clock |
 | static IR drop per rail, SRAMs at 3 mW | <= 3% | 1.21% (estimate), 64.2 mW | signoff-final (ir, power) |
-| full scan | every register | 8 chains, 13,765 flops | make check-scan |
+| full scan | every register | 8 chains, 13,765 of 13,772 flops. The 7 outside are the reset synchronizers' flops with asynchronous reset (`u_core_reset` sync[1:0] and enable[1:0], `u_axi_reset` sync[1:0] and enable), because ASAP7 has no scan flop with a reset pin. Test mode sets and clears them through the reset ports instead | make check-scan |
 | size | about 50,000 cells, 16 SRAMs | 38,205 synthesized, 49,627 placed with taps, tree and repair | signoff-final (size, placement) |
 
 Power and IR drop rest on the SRAM's typical-only Liberty view plus the specification's 0.2 mW
