@@ -1,5 +1,5 @@
 # ABSTRACT
-write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/$::env(DESIGN_NAME).lef
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_OUT)/$::env(DESIGN_NAME).lef
 
 # PIN ORDER
 set block [ord::get_db_block]
@@ -20,7 +20,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set pin_file [open $::env(HANDOFF_DIR)/$::env(DESIGN_NAME).pins.txt w]
+set pin_file [open $::env(HANDOFF_OUT)/$::env(DESIGN_NAME).pins w]
 puts $pin_file [format "%-20s %-6s %5s %-5s %10s %10s" pin edge order layer x_um y_um]
 foreach edge {west south east north} {
   set order 0
