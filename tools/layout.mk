@@ -55,31 +55,130 @@ check-placed:
 	$(call run_stage,check_placed)
 
 # HAND-OFF
-# Each corner's timing view is written in a session of its own, from the functional constraints
-# without set_driving_cell, which the view would otherwise count into every arc.
-HANDOFF_DIR = build/handoff
-HANDOFF_WORK = $(HANDOFF_DIR)/work
+# Each level is written from its own layout folder into build/handoff/LEVEL: the frozen design
+# from the main layout, the ECO from its own. Both take the same constraints.
+HANDOFF_LEVEL ?= frozen
+HANDOFF_LAYOUT_frozen = $(LAYOUT_DIR)
+HANDOFF_LAYOUT_eco = build/eco/layout
+HANDOFF_LAYOUT = $(HANDOFF_LAYOUT_$(HANDOFF_LEVEL))
+HANDOFF_ROOT = build/handoff
+HANDOFF_OUT = $(HANDOFF_ROOT)/$(HANDOFF_LEVEL)
+HANDOFF_WORK = $(HANDOFF_OUT)/work
+HANDOFF_BUMPS = signoff/$(DESIGN_NAME).bumps.toml
 
-define handoff_corner
-	@echo "hand-off: $(1) corner"
-	@HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(2)" HANDOFF_SDC=$(HANDOFF_WORK)/$(TOP).model.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
-	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -30 $(HANDOFF_WORK)/$(1).log; exit 1; }
+# The hand-off SDC takes the slow corner's reference register, so slack there must be equal.
+# At the fast corner the project's constraints pick another register near the mean, whose
+# different clock path moves port slack by a few ps.
+PORT_SLACK_TOLERANCE_slow = 0.5
+PORT_SLACK_TOLERANCE_fast = 10
+
+define handoff_session
+	@echo "hand-off $(HANDOFF_LEVEL): $(1)"
+	@$(2) $(PNR_RUN) $(3) > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -30 $(HANDOFF_WORK)/$(1).log; exit 1; }
 	@! grep -E '\[WARNING $(SDC_UNMATCHED)\]' $(HANDOFF_WORK)/$(1).log || \
-	  { echo "hand-off: the $(1) session read constraints that match nothing"; exit 1; }
+	  { echo "hand-off $(HANDOFF_LEVEL): the $(1) session read constraints that match nothing"; exit 1; }
 endef
 
-.PHONY: handoff
-handoff: $(LAYOUT_DIR)/final.gds
-	@rm -rf $(HANDOFF_DIR)
+# A standalone SDC for each mode, with the budgets' reference register written out.
+define handoff_constraints
+	$(call handoff_session,sdc_$(1),HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_WORK=$(HANDOFF_WORK) \
+	  HANDOFF_MODE=$(1) HANDOFF_SOURCE_SDC=constraints/$(DESIGN_NAME).$(1).sdc \
+	  HANDOFF_SDC=$(HANDOFF_OUT)/$(DESIGN_NAME).$(1).sdc,flow/handoff_sdc.tcl)
+endef
+
+# Port slack under the project's and the hand-off SDC, each read in a fresh session.
+define handoff_port_slack
+	$(call handoff_session,slack_$(1)_$(2)_$(3),HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) PORT_SLACK_LIBS="$(4)" \
+	  PORT_SLACK_SPEF=$(HANDOFF_WORK)/$(1).spef PORT_SLACK_SDC=$(5) \
+	  PORT_SLACK_FILE=$(HANDOFF_WORK)/slack_$(1)_$(2)_$(3).txt,flow/port_slack.tcl)
+endef
+
+define handoff_compare
+	$(call handoff_port_slack,$(1),$(2),project,$(3),constraints/$(DESIGN_NAME).$(1).sdc)
+	$(call handoff_port_slack,$(1),$(2),handoff,$(3),$(HANDOFF_OUT)/$(DESIGN_NAME).$(1).sdc)
+	@echo "hand-off $(HANDOFF_LEVEL): port slack of $(1) at $(2), project against hand-off constraints"
+	@python3 scripts/compare_port_slack.py $(HANDOFF_WORK)/slack_$(1)_$(2)_project.txt \
+	  $(HANDOFF_WORK)/slack_$(1)_$(2)_handoff.txt --tolerance $(PORT_SLACK_TOLERANCE_$(2)) \
+	  > $(HANDOFF_WORK)/compare_$(1)_$(2).txt || { cat $(HANDOFF_WORK)/compare_$(1)_$(2).txt; exit 1; }
+	@grep largest $(HANDOFF_WORK)/compare_$(1)_$(2).txt
+endef
+
+# Each corner's timing view is written in a session of its own, from the functional hand-off
+# constraints without set_driving_cell, which the view would otherwise count into every arc.
+define handoff_corner
+	$(call handoff_session,$(1),HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(2)" HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) \
+	  HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(DESIGN_NAME).model.sdc \
+	  HANDOFF_BUMPS=$(HANDOFF_BUMPS),flow/handoff.tcl)
+endef
+
+.PHONY: handoff handoff-frozen handoff-eco handoff-level
+handoff: handoff-frozen
+	@$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=eco
+
+handoff-frozen:
+	@$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=frozen
+
+handoff-eco:
+	@$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=eco
+
+handoff-level: $(HANDOFF_LAYOUT)/final.gds
+	@test -n "$(HANDOFF_LAYOUT)" || { echo "hand-off: HANDOFF_LEVEL must be frozen or eco"; exit 1; }
+	@test -f $(HANDOFF_LAYOUT)/final.odb -a -f $(HANDOFF_LAYOUT)/final.v || \
+	  { echo "hand-off $(HANDOFF_LEVEL): $(HANDOFF_LAYOUT) holds no final database and netlist"; exit 1; }
+	@rm -rf $(HANDOFF_OUT)
 	@mkdir -p $(HANDOFF_WORK)
-	@grep -v '^set_driving_cell' constraints/$(TOP).func.sdc > $(HANDOFF_WORK)/$(TOP).model.sdc
+	$(call handoff_constraints,func)
+	$(call handoff_constraints,shift)
+	$(call handoff_compare,func,slow,$(SLOW_LIBS))
+	$(call handoff_compare,func,fast,$(FAST_LIBS))
+	$(call handoff_compare,shift,slow,$(SLOW_LIBS))
+	$(call handoff_compare,shift,fast,$(FAST_LIBS))
+	@grep -v '^set_driving_cell' $(HANDOFF_OUT)/$(DESIGN_NAME).func.sdc > $(HANDOFF_WORK)/$(DESIGN_NAME).model.sdc
 	$(call handoff_corner,slow,$(SLOW_LIBS))
 	$(call handoff_corner,typical,$(TYPICAL_LIBS))
 	$(call handoff_corner,fast,$(FAST_LIBS))
-	@cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
-	@cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
-	@cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(HANDOFF_DIR)/
-	@ls -l $(HANDOFF_DIR)
+	@grep -h -E '^(SCAN|BUMPS) ' $(HANDOFF_WORK)/slow.log
+	@cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_OUT)/$(DESIGN_NAME).gds
+	@cp $(HANDOFF_LAYOUT)/final.v $(HANDOFF_OUT)/$(DESIGN_NAME).v
+	@if [ $(HANDOFF_LEVEL) != frozen ]; then \
+	  echo "hand-off $(HANDOFF_LEVEL): pins and pin order against the frozen level"; \
+	  python3 scripts/compare_pins.py $(HANDOFF_ROOT)/frozen $(HANDOFF_OUT) --design $(DESIGN_NAME) || exit 1; \
+	fi
+	@ls -l $(HANDOFF_OUT)
+
+# TIMING VIEW CHECK
+# Each side is timed with the budgets counted from the clk edge at the port: the block from its
+# layout, the view under a top of its own. Ports on clk must agree both ways. The register
+# interface may only read worse in the view, which can't credit the clock path that the
+# forwarded clock shares with the registers inside.
+VIEW_CHECK_TOLERANCE = 10
+VIEW_CHECK_CORE_PORTS = prim_,list_,trace_data,flush_req,scan_
+VIEW_CHECK_REGISTER_PORTS = s_axi_araddr,s_axi_arvalid,s_axi_arready,s_axi_aw,s_axi_w,s_axi_b,s_axi_r
+VIEW_CHECK_WORK = $(HANDOFF_WORK)/view_check
+
+define view_check_corner
+	$(call handoff_session,view_check/block_$(1),VIEW_CHECK_SIDE=block VIEW_CHECK_CORNER=$(1) VIEW_CHECK_LIBS="$(2)" \
+	  VIEW_CHECK_WORK=$(VIEW_CHECK_WORK) VIEW_CHECK_SDC=$(HANDOFF_WORK)/$(DESIGN_NAME).model.sdc \
+	  VIEW_CHECK_SPEF=$(HANDOFF_OUT)/$(DESIGN_NAME).$(1).spef HANDOFF_LAYOUT=$(HANDOFF_LAYOUT),flow/view_check.tcl)
+	$(call handoff_session,view_check/view_$(1),VIEW_CHECK_SIDE=view VIEW_CHECK_CORNER=$(1) \
+	  VIEW_CHECK_WORK=$(VIEW_CHECK_WORK) VIEW_CHECK_SDC=$(HANDOFF_WORK)/$(DESIGN_NAME).model.sdc \
+	  VIEW_CHECK_VIEW=$(HANDOFF_OUT)/$(DESIGN_NAME).$(1).lib,flow/view_check.tcl)
+	@echo "hand-off $(HANDOFF_LEVEL): $(1) view against the block, ports on clk"
+	@python3 scripts/compare_port_slack.py $(VIEW_CHECK_WORK)/view_check_block_$(1).txt \
+	  $(VIEW_CHECK_WORK)/view_check_view_$(1).txt --tolerance $(VIEW_CHECK_TOLERANCE) --ports $(VIEW_CHECK_CORE_PORTS)
+	@echo "hand-off $(HANDOFF_LEVEL): $(1) view against the block, register interface"
+	@python3 scripts/compare_port_slack.py $(VIEW_CHECK_WORK)/view_check_block_$(1).txt \
+	  $(VIEW_CHECK_WORK)/view_check_view_$(1).txt --tolerance 1 --one-sided --ports $(VIEW_CHECK_REGISTER_PORTS)
+endef
+
+.PHONY: handoff-view-check
+handoff-view-check:
+	@test -f $(HANDOFF_OUT)/$(DESIGN_NAME).slow.lib || \
+	  { echo "hand-off $(HANDOFF_LEVEL): no views in $(HANDOFF_OUT); run make handoff-$(HANDOFF_LEVEL) first"; exit 1; }
+	@rm -rf $(VIEW_CHECK_WORK)
+	@mkdir -p $(VIEW_CHECK_WORK)
+	$(call view_check_corner,slow,$(SLOW_LIBS))
+	$(call view_check_corner,fast,$(FAST_LIBS))
 
 .PHONY: floorplan place cts grt route final gds layout-picture
 floorplan: $(LAYOUT_DIR)/floorplan.odb
