@@ -1,0 +1,27 @@
+# ECO LAYOUT
+# The late change is a stage of its own on the frozen final database and chain order. Its folder
+# takes the frozen level's file names, so that the same checks and views read either level.
+ECO_LAYOUT_DIR ?= build/eco/layout
+ECO_TRACE_BITS = eco/trace_bits.txt
+
+$(ECO_LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/scan_chains.txt flow/eco.tcl $(ECO_TRACE_BITS) \
+  $(HOOK_DIR)/route_repair.tcl
+	@mkdir -p $(ECO_LAYOUT_DIR)
+	@echo "layout: eco"
+	@ECO_START_DB=$(LAYOUT_DIR)/final.odb ECO_START_CHAINS=$(LAYOUT_DIR)/scan_chains.txt ECO_TRACE_BITS=$(ECO_TRACE_BITS) \
+	  LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(PNR_RUN) flow/eco.tcl > $(ECO_LAYOUT_DIR)/eco.log 2>&1 || \
+	  { tail -30 $(ECO_LAYOUT_DIR)/eco.log; exit 1; }
+	@! grep -E '\[WARNING $(SDC_UNMATCHED)\]' $(ECO_LAYOUT_DIR)/eco.log || \
+	  { echo "layout: eco read constraints that match nothing"; exit 1; }
+	@grep "^ECO:" $(ECO_LAYOUT_DIR)/eco.log
+
+$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.odb flow/gds.py
+	GDS_DEF=$(ECO_LAYOUT_DIR)/final.def GDS_FILE=$@ klayout -zz -r flow/gds.py > $(ECO_LAYOUT_DIR)/gds.log 2>&1 || \
+	  { tail $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
+
+$(ECO_LAYOUT_DIR)/layout.png: $(ECO_LAYOUT_DIR)/final.gds flow/picture.py
+	PICTURE_GDS=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 klayout -zz -r flow/picture.py
+
+.PHONY: eco-layout eco-gds
+eco-layout: $(ECO_LAYOUT_DIR)/final.odb
+eco-gds: $(ECO_LAYOUT_DIR)/final.gds
