@@ -35,6 +35,7 @@ FORCE:
 # STAGES
 include tools/synth.mk
 -include tools/layout.mk
+-include tools/eco_layout.mk
 include tools/equiv.mk
 include tools/sim.mk
 
@@ -78,6 +79,40 @@ early: place
 
 signoff: gds check-vt check-floorplan check-clock check-scan check-xreset check-latency
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) signoff-eco
+
+# ECO LEVEL
+# The late change is a patch applied to a copy of the frozen sources and a layout stage on the
+# frozen final database. Its checks run the frozen level's scripts on the ECO's own files.
+-include eco/eco.mk
+ECO_DIR = build/eco
+ECO_CONFIG = signoff/$(TOP)_eco.toml
+ECO_DESIGN = $(ECO_DIR)/src/design.json
+ECO_RTL_FILES = $$(python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
+ECO_LEVEL = SYNTH_DIR=$(ECO_DIR)/synth STAMP_DIR=$(ECO_DIR)/stamps CHECKS_DIR=$(ECO_DIR)/checks \
+  RTL_FILES="$(ECO_RTL_FILES)" SCAN_NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_CHAIN_FILE=$(ECO_LAYOUT_DIR)/scan_chains.txt \
+  VT_NETLIST=$(ECO_LAYOUT_DIR)/final.v
+
+.PHONY: eco eco-synth eco-checks eco-bench signoff-eco
+eco-synth: eco-src
+	$(MAKE) synth $(ECO_LEVEL)
+
+eco: eco-synth
+	$(MAKE) eco-gds
+
+eco-bench: eco-src
+	signoff run $(ECO_CONFIG) --only design,bench --out build/signoff/eco-bench
+
+# The floorplan check reads the ECO's final DEF against the frozen floorplan, and its macros
+# against the frozen final layout.
+eco-checks: eco
+	$(MAKE) check-vt check-scan check-xreset check-latency $(ECO_LEVEL)
+	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(ECO_LAYOUT_DIR)/final.def \
+	  --frozen $(LAYOUT_DIR)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	CLOCK_DB=$(ECO_LAYOUT_DIR)/final.odb $(PNR) -exit scripts/check_clock.tcl
+
+signoff-eco: eco-checks
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
 # CI
 CI_CHECKS = lock,design,bench,coverage,mutants

@@ -264,6 +264,18 @@ def bit_of(name):
     return (match.group(1), int(match.group(2))) if match else (name, None)
 
 
+def check_frozen_macros(report, design, frozen):
+    def macros(layout):
+        return {name: (component["master"], round(component["x"], 3), round(component["y"], 3), component["orient"])
+                for name, component in layout["components"].items() if component["master"].startswith("fakeram")}
+    placed = macros(design)
+    start = macros(frozen)
+    report.check(len(start) == 16, f"{len(start)} SRAM macros in the frozen layout")
+    for name in sorted(set(placed) | set(start)):
+        report.check(placed.get(name) == start.get(name),
+                     f"macro {name} at {placed.get(name, 'nowhere')[1:]} as frozen at {start.get(name, 'nowhere')[1:]}")
+
+
 def check_pins(report, design):
     die = design["die"]
     sides = {"prim_": "west", "list_": "east"}
@@ -377,6 +389,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF written after placement or later")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
+    parser.add_argument("--frozen", help="final DEF of the frozen layout, whose macro placement an ECO keeps")
     args = parser.parse_args()
     report = Report()
     try:
@@ -388,6 +401,8 @@ def main():
         placed = read_def(args.placed)
         check_utilization(report, floorplan, sizes, config)
         check_macros(report, placed, sizes, read_macro_pins(args.lef, "M4"), config)
+        if args.frozen:
+            check_frozen_macros(report, placed, read_def(args.frozen))
         check_pins(report, placed)
         check_chains(report, placed, config)
         check_layers(report, placed, config)
