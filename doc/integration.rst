@@ -116,40 +116,103 @@ switches.
 Hand-off
 ========
 
-``make handoff`` builds the views from the routed database into
-``build/handoff/``.
+``make handoff`` writes the views of each level from its own routed database:
+``build/handoff/frozen/`` from the signed-off layout and ``build/handoff/eco/``
+from the ECO's. ``make handoff-frozen`` and ``make handoff-eco`` build one
+level each. Both levels carry the same file names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - View
+     - File
+     - Contents
+   * - layout
+     - ``jeannette_bin.gds``
+     - standard cells merged, SRAMs as ``fakeram_256x64`` cells
+   * - abstract
+     - ``jeannette_bin.lef``
+     - outline, signal and supply pins, obstructions
+   * - timing
+     - ``jeannette_bin.slow.lib``, ``jeannette_bin.typical.lib``,
+       ``jeannette_bin.fast.lib``
+     - one corner per file
+   * - parasitics
+     - ``jeannette_bin.slow.spef``, ``jeannette_bin.typical.spef``,
+       ``jeannette_bin.fast.spef``
+     - extracted from the routed layout
+   * - netlist
+     - ``jeannette_bin.v``
+     - final netlist with the scan chains
+   * - constraints
+     - ``jeannette_bin.func.sdc``, ``jeannette_bin.shift.sdc``
+     - the two sign-off modes, standalone
+   * - pin order
+     - ``jeannette_bin.pins``
+     - pin, edge, order along the edge, layer, centre
+   * - scan chains
+     - ``jeannette_bin.scan``
+     - chain, position, polarity, instance
+   * - bumps
+     - ``jeannette_bin.bumps``
+     - net, layer and position of each supply feed point
+
+The kit has no layout for its SRAM model, so the GDS holds the 16 SRAMs as
+empty cells named ``fakeram_256x64``. The chip's GDS merge must fill them with
+the memory's own layout.
+
+Corners
+-------
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - layout
-     - ``jeannette_bin.gds`` (standard cells and SRAMs merged)
-   * - abstract
-     - ``jeannette_bin.lef``
-   * - timing
-     - ``jeannette_bin_slow.lib``, ``jeannette_bin_fast.lib``, one
-       corner per file
-   * - netlist
-     - ``jeannette_bin.v``, with the scan chains
-   * - parasitics
-     - ``jeannette_bin.spef``
-   * - constraints
-     - ``jeannette_bin.func.sdc``, ``jeannette_bin.shift.sdc``
-   * - pin order
-     - ``jeannette_bin.pins``
-   * - scan chains
-     - ``jeannette_bin.scan``
-   * - bump model
-     - ``jeannette_bin.bumps``
+   * - Corner
+     - Libraries
+     - Used for
+   * - ``slow``
+     - SS, 0.63 V, 100 C
+     - setup and hold
+   * - ``typical``
+     - TT, 0.70 V, 25 C
+     - power
+   * - ``fast``
+     - FF, 0.77 V, 0 C
+     - hold
 
-The timing views are written from constraints without the driving cells, so
-that the clock pin's driver is not counted into every arc. The SRAMs have
-only a typical timing view, so figures that rest on it are estimates.
+ASAP7 has one set of extraction rules, so the three SPEF files differ only in
+their header. Each timing view is written in a session that loads only its own
+corner, from the functional constraints without the driving cells, so that the
+clock pin's driver is not counted into every arc. The SRAMs have only a typical
+timing view, derated by 10% at every corner, so figures that rest on it are
+estimates.
+
+Timing views
+------------
+
+The views' arcs count from the ``clk`` pin and include the block's insertion
+delay. We timed every port of the views against the block's own layout at the
+slow and fast corners. The figures are in the run record *Hand-off views*. The
+following points matter at the chip level:
+
+- The setup and hold arcs of the inputs carry the block's 5% OCV derates. The
+  clock-to-output arcs carry none, so the chip's own 5% derates must be applied
+  to the block's instance as to any other cell. With them, every port on
+  ``clk`` agreed with the block within 10 ps.
+- The register interface's arcs are related to ``clk``, while its registers
+  run on the divided clock inside. Paths between ``s_axi_aclk`` and the block's
+  ``s_axi_*`` pins need a setup multicycle of two ``clk`` periods and a hold
+  multicycle of one, as ``flow/view_check.tcl`` sets them. The view then reads
+  worse than the block, because it can't credit the clock path that the
+  forwarded clock shares with the registers.
+- The reset pins have setup arcs to ``clk`` that include the clock latency,
+  while the block bounds its resets without it. The view is therefore more
+  optimistic there than the block's own bound, and the reset paths must be
+  judged on the block's constraints.
 
 Constraints
-===========
+-----------
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +233,48 @@ Both modes use 30 ps of setup and 8 ps of hold uncertainty and 5% OCV
 derates, with 10% on the SRAMs. The flow's own constraints leave ``scan_en``
 and ``test_mode`` free so that shift paths get hold repair. Integration
 should use the two sign-off modes.
+
+The port budgets count from the mean clock arrival at the block's registers.
+The project's constraints find that register on the loaded layout, with a
+helper of the sign-off installation. The hand-off files are written from a
+timing session of the slow corner with extracted parasitics, after that
+helper has run. Each budget then names its register by ``-reference_pin``, and
+the files need nothing beyond the netlist. They also propagate every clock.
+
+``make handoff`` times both SDC files of each mode in fresh sessions on the
+extracted layout, and fails if either matches nothing or if a port's worst
+setup or hold slack differs from that under the project's constraints:
+
+- by more than 0.5 ps at the slow corner, whose register the files name;
+- by more than 10 ps at the fast corner, where the project's constraints pick
+  another register near the mean, whose different clock path moves port
+  slack by a few ps.
+
+Scan chains and bumps
+---------------------
+
+``jeannette_bin.scan`` lists each chain from ``scan_in[N]`` to
+``scan_out[N]`` in shift order. It is traced through the final database, and
+every scan flop must be on exactly one chain. The scan flops have only an
+inverted output, so each row says whether the flop holds the bit shifted in
+(``true``) or its complement (``inverted``). Instance names are those of the
+netlist without the Verilog escape.
+
+``jeannette_bin.bumps`` gives the points at which the power analysis feeds
+each rail, on the M9 straps under each bump. ``make handoff`` checks that every
+point still lies on a strap of its own net in the level's layout.
+
+Frozen and ECO levels
+---------------------
+
+Both levels have the same outline, pins, pin order and macro placement.
+``make handoff-eco`` compares the ECO's pin order and LEF pins with the frozen
+level's and fails on any difference. The chip takes one level's folder whole
+and never mixes files of the two. The frozen views serve until the ECO is
+signed off, and the ECO's views replace them from then on.
+
+ECO changes
+-----------
+
+The ECO's changes at the registers and the trace port will be described here
+when the ECO lands.
