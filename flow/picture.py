@@ -24,6 +24,12 @@ for path in environment["MACRO_LEFS"].split():
         for name, width, height in re.findall(r"^MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read(), re.S | re.M):
             macro_sizes[name] = pya.DBox(0, 0, float(width), float(height))
 
+# An ECO's cells, named by PICTURE_HIGHLIGHT, are drawn over the rest in a colour of their own.
+highlight = re.compile(environment.get("PICTURE_HIGHLIGHT", "(?!)"))
+zoom = re.compile(environment.get("PICTURE_ZOOM", "(?!)"))
+highlight_layer = layout.layer(1008, 0)
+zoom_box = pya.Box()
+
 srams = []
 black_boxes = []
 for instance in top.each_inst():
@@ -36,9 +42,14 @@ for instance in top.each_inst():
         continue
     if master.startswith(("VIA", "FILLER", "DECAP", "TAPCELL")):
         continue
-    group = re.match(r"u_group([0-3])\.", str(instance.property(1)))
+    name = str(instance.property(1))
+    group = re.match(r"u_group([0-3])\.", name)
     layer = group_layers[int(group.group(1))] if group else shared_layer
     top.shapes(layer).insert(instance.bbox())
+    if highlight.search(name):
+        top.shapes(highlight_layer).insert(instance.bbox())
+    if zoom.search(name):
+        zoom_box += instance.bbox()
 top.shapes(die_layer).insert(top.bbox())
 for instance in black_boxes:
     instance.delete()
@@ -75,6 +86,7 @@ styles = [
     (sram_layer, 0x44557a, 0),
     (die_layer, 0x000000, 1),
     (label_layer, 0xffffff, 0),
+    (highlight_layer, 0xd01010, 0),
 ]
 for layer, colour, dither in styles:
     properties = pya.LayerPropertiesNode()
@@ -87,5 +99,8 @@ for layer, colour, dither in styles:
 
 view.max_hier()
 view.zoom_fit()
+if not zoom_box.empty():
+    margin = int(10.0 / layout.dbu)
+    view.zoom_box(zoom_box.enlarged(margin, margin).to_dtype(layout.dbu))
 width = int(environment["PICTURE_WIDTH"])
 view.save_image(environment["PICTURE_FILE"], width, int(width * 2 / 3))
