@@ -19,9 +19,18 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.odb flow/gds.py
 	GDS_DEF=$(ECO_LAYOUT_DIR)/final.def GDS_FILE=$@ klayout -zz -r flow/gds.py > $(ECO_LAYOUT_DIR)/gds.log 2>&1 || \
 	  { tail $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
 
-$(ECO_LAYOUT_DIR)/layout.png: $(ECO_LAYOUT_DIR)/final.gds flow/picture.py
-	PICTURE_GDS=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 klayout -zz -r flow/picture.py
+# The ECO's cells are drawn in red, over the whole block and zoomed on the trace logic.
+ECO_CELLS = ^eco_
+ECO_TRACE_LOGIC = ^eco_trace_(join|pair|select|active|spare)
 
-.PHONY: eco-layout eco-gds
+$(ECO_LAYOUT_DIR)/layout.png: $(ECO_LAYOUT_DIR)/final.gds flow/picture.py
+	PICTURE_GDS=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 PICTURE_HIGHLIGHT="$(ECO_CELLS)" klayout -zz -r flow/picture.py
+
+$(ECO_LAYOUT_DIR)/eco_area.png: $(ECO_LAYOUT_DIR)/final.gds flow/picture.py
+	PICTURE_GDS=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 PICTURE_HIGHLIGHT="$(ECO_CELLS)" PICTURE_ZOOM="$(ECO_TRACE_LOGIC)" \
+	  klayout -zz -r flow/picture.py
+
+.PHONY: eco-layout eco-gds eco-pictures
 eco-layout: $(ECO_LAYOUT_DIR)/final.odb
 eco-gds: $(ECO_LAYOUT_DIR)/final.gds
+eco-pictures: $(ECO_LAYOUT_DIR)/layout.png $(ECO_LAYOUT_DIR)/eco_area.png
