@@ -190,7 +190,7 @@ set sources [dict create]
 for {set group 0} {$group < 4} {incr group} {
   for {set bit 0} {$bit < 32} {incr bit} {
     set source [register "u_group$group.[dict get $traced $bit]"]
-    set net [add_net eco_trace_tap_${group}_$bit]
+    set net [add_net eco_trace_tapped_${group}_$bit]
     set tap [add_cell BUFx2_ASAP7_75t_R eco_trace_tap_${group}_$bit [centre $source]]
     connect $tap [list A [pin_net $source QN] Y $net]
     dict set sources $group $bit $net
@@ -273,7 +273,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
   foreach pair {0 1} {
     set first [expr {2 * $pair}]
     set second [expr {2 * $pair + 1}]
-    set net [add_net eco_trace_pair_${bit}_$pair]
+    set net [add_net eco_trace_product_${bit}_$pair]
     set gate [add_cell OAI22xp5_ASAP7_75t_R eco_trace_pair_${bit}_$pair $place]
     connect $gate [list A1 [lindex $select_inverted $first] A2 [dict get $sources $first $bit] \
       B1 [lindex $select_inverted $second] B2 [dict get $sources $second $bit] Y $net]
