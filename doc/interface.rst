@@ -249,6 +249,49 @@ List beat
 A drain with no entry sends one marker beat with a zero record, tile 0,
 sub-bin 0, last-in-list 0, last-in-pass 1 and the flush bit of its drain.
 
+Drain pace
+==========
+
+The pace below holds for every drain in which ``list_ready`` is high in each
+cycle that offers a beat. Where ``list_ready`` is low at some beat, the drain
+stalls without loss, and only the order and framing of its beats are fixed.
+
+We count cycles from the drain's first cycle (cycle 0). Cycle 0 is not seen
+at the ports, so it follows from the cycle of the drain's first beat.
+
+- The drain looks up tiles 0 to 127 in order, one per cycle from cycle 0, and
+  makes no lookup in a cycle in which eight lookups are open. A lookup is
+  open from the cycle after it is made. For an empty tile it closes after
+  four cycles. For a non-empty tile it stays open up to and including the
+  cycle in which the drain moves on to that tile.
+- The answer to a lookup is known five cycles after the lookup.
+- The drain moves on to the first non-empty tile in the cycle in which its
+  answer is known.
+- It reads one beat per cycle, starting in the cycle after it moves on to a
+  tile. The beats of a tile are read in a row, sub-bin after sub-bin.
+- The last beat of a tile is read only once the answer for the next
+  non-empty tile is known or, where no later tile holds an entry, the
+  answer for tile 127. The drain moves on to the next tile in the cycle in
+  which it reads that beat.
+- A drain with no entry reads its marker beat once the answer for tile 127
+  is known.
+- Every beat is offered on ``list_data`` exactly six cycles after it is
+  read.
+
+With ``list_ready`` high, the beats of a list, the sub-bins of a split tile,
+and the last beat of one tile and the first of the next thus come in
+consecutive cycles. A gap can come only before the drain's first beat and
+before the last beat of a tile, while the lookups pass the empty tiles that
+follow it. For example, a drain whose only entries are three in tile 0 and two
+in tile 20 reads them in cycles 6, 7, 25, 26 and 132 and offers them in
+cycles 12, 13, 31, 32 and 138. An empty drain offers its marker beat in
+cycle 138.
+
+Drains never run back to back. A drain starts no earlier than 8 cycles after
+the cycle in which the previous drain's last beat was taken, so its first
+beat comes at least 20 cycles after that beat. When it starts beyond that
+depends on the binning of the next pass or on the flush grant.
+
 Register map
 ============
 
@@ -411,10 +454,41 @@ wide and wraps.
      - 0
      - FLUSH commands that the core saw and did not take
 
-After each core reset the core treats ENABLE and TRACE_SELECT.ENABLE as 0
-and drops FLUSH and
-COUNTER_CLEAR commands, without counting them, until three ``axi_clk`` edges
-have passed and the register file is out of its synchronous reset.
+Command timing
+==============
+
+A write reaches the register file at the ``s_axi_aclk`` edge at which
+``s_axi_bvalid`` rises, one ``s_axi_aclk`` cycle after both its address and
+its data have been accepted. We call the ``clk`` edge that coincides with it
+the response edge B. The core takes a FLUSH or COUNTER_CLEAR command once,
+in the ``clk`` cycle from edge B + 1 to edge B + 2, and a new ENABLE from
+edge B + 1.
+
+- FLUSH is granted when ``flush_req`` is high in that cycle, and
+  ``flush_req`` then falls at edge B + 2. Otherwise it is ignored and
+  counted.
+- COUNTER_CLEAR zeroes every counter at edge B + 2, and an event of the
+  cycle before that edge is lost. For INPUT_STALLS, a stall (``prim_valid``
+  high and ``prim_ready`` low) sampled at edge B + 1 or earlier is cleared,
+  and one sampled at edge B + 2 or later is counted.
+- When nothing else holds the input, ``prim_ready`` follows a write of
+  ENABLE at edge B + 2.
+
+After each core reset the core masks the controls. Let E1 be the first
+rising edge of ``s_axi_aclk`` after the reset (the fifth or sixth ``clk``
+edge after ``rst_n`` rises), and E2, E3 and so on the edges after it, two
+``clk`` cycles apart. The mask lifts at E4, six ``clk`` edges after E1.
+
+- FLUSH and COUNTER_CLEAR commands with their response edge at E1, E2 or E3
+  are dropped without being counted. From E4 on they are taken as above.
+- The core takes ENABLE and TRACE_SELECT.ENABLE as 0 before edge E4 + 1,
+  so ``prim_ready`` rises at E5 at the earliest. With ENABLE set and the input
+  otherwise free, it rises at E5 or at edge B + 2 of the write that set
+  ENABLE, whichever is later.
+
+The same holds when the AXI reset ends during or together with the core
+reset, because the register file then leaves its own reset at E3. An AXI
+reset that ends later delays every write response beyond E4.
 
 Trace word
 ==========
