@@ -109,6 +109,23 @@ The checks below run in every run.
   rising edge of ``s_axi_aclk`` must come at the fifth or sixth ``clk`` edge
   (at the first to fourth in ``test_mode``), and ``prim_ready`` stays low
   until three ``s_axi_aclk`` edges have passed.
+- **Drain pace.** In every drain in which ``list_ready`` is high at each
+  beat offered, the bench replays the lookups and reads of the interface's
+  drain pace from the tiles and beat counts that the drain sent, fixes cycle
+  0 from the first beat and requires every later beat in exactly its cycle.
+  Every drain must start at least 8 cycles after the previous drain's last
+  beat was taken.
+- **Command timing.** The bench notes the ``clk`` edge at which
+  ``s_axi_bvalid`` rises (the response edge B) and the first
+  ``s_axi_aclk`` edge after each core reset (E1). A FLUSH answered at E4 or
+  later that meets ``flush_req`` high in the cycle after B must lower it at
+  edge B + 2. After a core reset with ENABLE kept, ``prim_ready`` must rise
+  exactly at E5, and after both resets exactly at edge B + 2 of the ENABLE
+  write. In the resets run a FLUSH answered at E3 must leave
+  IGNORED_FLUSHES at 0 and one answered at E4 must be counted. A
+  COUNTER_CLEAR answered at E3 must leave INPUT_STALLS above the stalls
+  sampled from its edge B + 2 on, and one answered at E4 must leave exactly
+  those.
 - **Flush requests.** ``flush_req`` must stay low in a pass that the model
   bins without overflow.
 - **Counters and STATUS.** At the end of each run the bench reads every
@@ -219,7 +236,8 @@ appended.
        first cycle after each release, a core reset in the middle of a
        drain, an AXI reset just before the edge that takes a FLUSH write,
        an AXI reset wholly inside a core reset, begun after ``axi_clk`` has
-       stopped and with a read response held, and both resets in
+       stopped and with a read response held, FLUSH and COUNTER_CLEAR
+       answered at E3 and at E4 after a core reset, and both resets in
        ``test_mode`` followed by a pass
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - nine passes of random footprints around a wandering hot spot, with
@@ -231,8 +249,11 @@ For the two sweeps in the axi run, ENABLE is cleared and the bench raises
 handshake, so that one stall is counted. Ordered by offset, the outcomes
 must change once: stalls before the read's sample are counted in it and
 later ones are not, and a stall after the clear survives it while earlier
-ones do not. The exact crossing cycle is not fixed by the specification and
-is not checked.
+ones do not. For the clear the crossing is fixed by the interface's command
+timing, so a stall sampled up to edge B + 1 of the COUNTER_CLEAR must be
+cleared and one sampled from edge B + 2 on must be counted, and the trials
+must reach both of these offsets. For the read the crossing cycle is not
+fixed and is not checked.
 
 Review findings and cases
 -------------------------
@@ -420,7 +441,7 @@ Results
      - 1,019
      - 10
      - 1
-     - 4,930
+     - 5,266
      - pass
    * - random, seed 1
      - 1,297
@@ -440,8 +461,8 @@ Results
 The ten runs take about 2 s together after the build. Every run also passes
 in the team's simulator. Sign-off's coverage over the ten runs is 99.8% of
 lines (957 of 959) and 99.8% of branches (420 of 421). The one branch left
-is the default arm of a case in the drain. Its mutant check catches 29 of
-30 mutants over all modules and 19 of 20 in control logic.
+is the default arm of a case in the drain. Its mutant check catches 30 of
+30 mutants over all modules and 20 of 20 in control logic.
 
 .. list-table:: Sustained rate
    :header-rows: 1
@@ -500,20 +521,29 @@ Note that the queue case relies on the run starting from reset. Eight
 appends of the blocked tile fill entries 0 to 7, and the stepper stops on
 credit before entry 10 is written.
 
-Two survivors remain, and we expect them to stay:
+The last two survivors of that draw are now caught as well, after the
+interface fixed the drain pace and the command timing and the bench checked
+both exactly.
 
-- The clock divider's first-cycle flag inverted. The core then takes FLUSH
-  and COUNTER_CLEAR in the second ``clk`` cycle of their ``axi_clk`` cycle
-  instead of the first, and counts the control mask's ``axi_clk`` edges
-  from the first cycle after the reset, so the mask lifts two ``clk``
-  cycles earlier but still after the third edge. The interface fixes
-  neither the cycle in which a command reaches the core after its AXI
-  handshake nor the exact cycle in which the mask lifts, so no port check
-  can tell the two apart.
-- The drain's load term at the last read of a tile stuck low. The next tile
-  is then loaded one cycle later, which leaves a one-cycle gap in
-  ``list_valid`` between tiles. Order, framing and counts are unchanged,
-  and the specification does not fix the drain's pace.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Mutant
+     - What the ports show
+     - Runs that fail
+   * - the clock divider's first-cycle flag inverted
+     - FLUSH lowers ``flush_req`` one ``clk`` cycle late, COUNTER_CLEAR
+       clears a stall sampled at edge B + 2, and after a core reset the
+       mask lifts three cycles early, so ``prim_ready`` rises at E1 + 5 and
+       a command answered at E3 is taken
+     - axi, overflow, resets, random (both seeds)
+   * - the drain's load term at the last read of a tile stuck low
+     - a one-cycle gap before the first beat of every tile after the first
+     - workload, footprint, split, overflow, passes, axi, resets
+
+With these the sign-off draw catches 30 of 30 mutants over all modules and
+20 of 20 in control logic. No survivor remains.
 
 Open items
 ----------
@@ -528,13 +558,18 @@ What is not checked
 
 - Where a flush cuts a pass, the bench checks the entries, their order and
   their sub-bins, not the exact beat on which each flush drain cuts a tile.
-- The cycle in which a counter read or COUNTER_CLEAR meets a counter event
-  is checked only for order, as above.
+- The cycle in which a counter read meets a counter event is checked only
+  for order, as above.
 - STATUS BUSY is checked only at rest.
-- The drain's pace is not checked. The specification fixes its order and
-  framing, not the cycles between beats.
+- The drain's pace is not checked in a drain with ``list_ready`` low at some
+  beat, which leaves most drains of the backpressure and random runs
+  unchecked. Cycle 0 of a drain is taken from its first beat, so the cycle
+  in which a drain starts is checked only against the previous drain's end.
+- After a granted FLUSH only ``flush_req`` is timed. The cycle in which
+  ``prim_ready`` falls and the cycle in which ``trace_data`` leaves zero
+  after a core reset are not checked.
 - Review case 3 is a timing hazard. A zero-delay simulation shows only that
   the block completes its pass after an AXI reset during a FLUSH write.
 - INPUT_STALLS is not compared across a core reset with ``prim_valid``
-  high, because the cycles in which the counter itself leaves reset are not
+  high, other than from a COUNTER_CLEAR on, because the cycles in which the counter itself leaves reset are not
   fixed at the port.
