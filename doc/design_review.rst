@@ -190,6 +190,95 @@ Bench runs are named by their ``test`` plusarg. The Murphi models run with
        4, 8 and 12 with the queue's overflow assertion, the pipeline
        model's credit run in make model
 
+Findings on the signed-off design
+================================
+
+Findings 19 to 26 were worked on the signed-off design before the late change was cut. None
+of them needed an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 19
+     - The requirements ask for one entry per cycle, but the interface
+       fixed only the drain's order and framing. A drain that loads the next
+       tile one cycle late, leaving a gap before every tile after the first,
+       passed every check.
+     - moderate
+     - The interface's section Drain pace states lookups, reads and offers
+       cycle by cycle with ``list_ready`` high, and a gap of at least 8
+       cycles between drains. The bench replays every such drain and
+       requires each beat in exactly its cycle.
+     - every run with ``list_ready`` high (workload, footprint, split,
+       overflow, passes, axi, resets), run drain-pace-and-command-timing
+   * - 20
+     - The interface fixed neither the ``clk`` cycle in which FLUSH and
+       COUNTER_CLEAR act after the write response nor the cycle in which
+       the control mask lifts after a core reset. With the divider's
+       first-cycle flag inverted, commands acted a cycle late and the mask
+       lifted three cycles early, and nothing failed.
+     - moderate
+     - The interface's section Command timing: commands act in the cycle
+       from B+1 to B+2, ``flush_req`` falls at B+2, counters clear at B+2,
+       the mask lifts at E4 and ``prim_ready`` rises at E5.
+     - test=overflow and test=random (FLUSH), test=axi (clear crossing),
+       test=resets (commands at E3 and E4, ``prim_ready`` at E5), run
+       drain-pace-and-command-timing
+   * - 21
+     - The clock check timed the tree without the OCV derates, so ``clk``
+       passed at 328.9 ps while sign-off launches from 345.3 ps. A tree 17
+       ps slower would have passed the check with its derated arrival over
+       350 ps.
+     - moderate
+     - Insertion is judged on the late-derated arrival, the plain one is
+       reported beside it, and a missing derate or an unreadable arrival
+       fails the check. The specification states which figure the limits
+       are judged on.
+     - make check-clock, run clock-insertion-derate
+   * - 22
+     - The README said every register is scanned, while 13,765 of 13,772
+       flip-flops are in chains.
+     - low
+     - The README names the seven reset synchronizer flops, which have an
+       asynchronous reset and no ASAP7 scan twin. Test mode sets and clears
+       them through the reset ports.
+     - make check-scan, make check-floorplan (flops outside the chains)
+   * - 23
+     - The run records gave no path, so the thinnest margins (``clk`` hold
+       of 7.0 ps into SRAM write data, primitive input hold of 12.5 ps)
+       could not be traced to an interface.
+     - low
+     - The final sign-off's record lists the worst setup and hold path of
+       each clock and port interface group.
+     - run signoff-final
+   * - 24
+     - A chip timed on the Liberty view times the register interface at one
+       ``clk`` period, 1,020 ps more pessimistic than the block.
+     - moderate
+     - The integration notes ask for a setup multicycle of 2 and a hold
+       multicycle of 1 on those paths.
+     - make handoff-view-check, run handoff-views
+   * - 25
+     - The view's clock-to-output arcs carry no OCV derate, so a chip that
+       applies none reads outputs up to 28.7 ps too good for setup at SS.
+     - serious
+     - The integration notes require the chip's 5% derate on the block's
+       instance.
+     - make handoff-view-check, run handoff-views
+   * - 26
+     - The view's reset arcs are about 300 ps more optimistic than the
+       block's own bound, which counts no clock latency.
+     - low
+     - None in the view. Resets are judged on the block's own constraints,
+       as the integration notes say.
+     - run handoff-views
+
 Credit rule of finding 18
 =========================
 
