@@ -191,7 +191,7 @@ Bench runs are named by their ``test`` plusarg. The Murphi models run with
        model's credit run in make model
 
 Findings on the signed-off design
-================================
+=================================
 
 Findings 19 to 26 were worked on the signed-off design before the late change was cut. None
 of them needed an RTL change.
