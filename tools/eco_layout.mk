@@ -4,8 +4,9 @@
 ECO_LAYOUT_DIR ?= build/eco/layout
 ECO_TRACE_BITS = eco/trace_bits.txt
 
-$(ECO_LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/scan_chains.txt flow/eco.tcl $(ECO_TRACE_BITS) \
-  $(HOOK_DIR)/route_repair.tcl
+$(eval $(call content_stamp,eco,flow/eco.tcl $(ECO_TRACE_BITS) $(HOOK_DIR)/route_repair.tcl))
+
+$(ECO_LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/scan_chains.txt $(call stamp,eco)
 	@mkdir -p $(ECO_LAYOUT_DIR)
 	@echo "layout: eco"
 	@ECO_START_DB=$(LAYOUT_DIR)/final.odb ECO_START_CHAINS=$(LAYOUT_DIR)/scan_chains.txt ECO_TRACE_BITS=$(ECO_TRACE_BITS) \
@@ -15,7 +16,7 @@ $(ECO_LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/scan_chains.t
 	  { echo "layout: eco read constraints that match nothing"; exit 1; }
 	@grep "^ECO:" $(ECO_LAYOUT_DIR)/eco.log
 
-$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.odb flow/gds.py
+$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.odb $(call stamp,gds)
 	GDS_DEF=$(ECO_LAYOUT_DIR)/final.def GDS_FILE=$@ klayout -zz -r flow/gds.py > $(ECO_LAYOUT_DIR)/gds.log 2>&1 || \
 	  { tail $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
 

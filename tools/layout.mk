@@ -20,25 +20,35 @@ define run_stage
 	  { echo "layout: $(1) read constraints that match nothing"; exit 1; }
 endef
 
-$(LAYOUT_DIR)/floorplan.odb: $(DESIGN_NETLIST) $(FLOW_SDC) $(FLOORPLAN_SCRIPTS)
+# Each stage follows the content of its scripts, not their dates, so that a fresh checkout of an
+# unchanged flow leaves a built layout as it is.
+$(eval $(call content_stamp,floorplan,$(FLOW_SDC) $(FLOORPLAN_SCRIPTS)))
+$(eval $(call content_stamp,place,$(PLACE_SCRIPTS)))
+$(eval $(call content_stamp,cts,flow/cts.tcl $(HOOK_DIR)/cts_options.tcl))
+$(eval $(call content_stamp,grt,flow/grt.tcl))
+$(eval $(call content_stamp,route,flow/route.tcl $(HOOK_DIR)/route_repair.tcl))
+$(eval $(call content_stamp,final,flow/final.tcl))
+$(eval $(call content_stamp,gds,flow/gds.py))
+
+$(LAYOUT_DIR)/floorplan.odb: $(DESIGN_NETLIST) $(call stamp,floorplan)
 	$(call run_stage,floorplan)
 
-$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/floorplan.odb $(PLACE_SCRIPTS)
+$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/floorplan.odb $(call stamp,place)
 	$(call run_stage,place)
 
-$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place.odb flow/cts.tcl $(HOOK_DIR)/cts_options.tcl
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place.odb $(call stamp,cts)
 	$(call run_stage,cts)
 
-$(LAYOUT_DIR)/grt.odb: $(LAYOUT_DIR)/cts.odb flow/grt.tcl
+$(LAYOUT_DIR)/grt.odb: $(LAYOUT_DIR)/cts.odb $(call stamp,grt)
 	$(call run_stage,grt)
 
-$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/grt.odb flow/route.tcl $(HOOK_DIR)/route_repair.tcl
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/grt.odb $(call stamp,route)
 	$(call run_stage,route)
 
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/route.odb flow/final.tcl
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/route.odb $(call stamp,final)
 	$(call run_stage,final)
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb $(call stamp,gds)
 	GDS_DEF=$(LAYOUT_DIR)/final.def GDS_FILE=$@ klayout -zz -r flow/gds.py > $(LAYOUT_DIR)/gds.log 2>&1 || { tail $(LAYOUT_DIR)/gds.log; exit 1; }
 
 $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/final.gds flow/picture.py
