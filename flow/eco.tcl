@@ -123,7 +123,8 @@ while {[gets $bits_file line] >= 0} {
   if {[llength $line] < 2 || ![string is integer -strict [lindex $line 0]]} {
     eco_fail "unreadable line in $::env(ECO_TRACE_BITS): $line"
   }
-  dict set traced [lindex $line 0] [lindex $line 1]
+  # A third column gives the register's name in the netlist where synthesis flattened an array port.
+  dict set traced [lindex $line 0] [lindex $line end]
 }
 close $bits_file
 for {set bit 0} {$bit < 32} {incr bit} {
