@@ -93,7 +93,7 @@ ECO_LEVEL = SYNTH_DIR=$(ECO_DIR)/synth STAMP_DIR=$(ECO_DIR)/stamps CHECKS_DIR=$(
   RTL_FILES="$(ECO_RTL_FILES)" SCAN_NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_CHAIN_FILE=$(ECO_LAYOUT_DIR)/scan_chains.txt \
   VT_NETLIST=$(ECO_LAYOUT_DIR)/final.v
 
-.PHONY: eco eco-synth eco-checks eco-bench signoff-eco
+.PHONY: eco eco-synth eco-checks eco-bench eco-ci signoff-eco
 eco-synth: eco-src
 	$(MAKE) synth $(ECO_LEVEL)
 
@@ -102,6 +102,10 @@ eco: eco-synth
 
 eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only design,bench --out build/signoff/eco-bench
+
+# CI applies the patch on every landing, so that it keeps applying to the frozen sources.
+eco-ci: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco-ci
 
 # The floorplan check reads the ECO's final DEF against the frozen floorplan, and its macros
 # against the frozen final layout.

@@ -25,6 +25,7 @@ step() {
 # SOURCES AND BENCH
 step cases python3 tests/cases/generate.py --check
 step signoff make ci-signoff
+step eco-signoff make eco-ci
 
 # FLOW THROUGH PLACEMENT
 step synth make synth
