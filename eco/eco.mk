@@ -1,0 +1,86 @@
+# LATE CHANGE: SECOND TRACE GROUP
+# The frozen sources are copied to build/eco/src and patched there, so that the frozen design
+# still rebuilds from rtl/ and tb/ as they are.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+ECO_SRC = build/eco/src
+ECO_PATCH = eco/trace_group.patch
+
+.PHONY: eco-src
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl models model tb $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	patch -p1 --forward --batch --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$(ECO_PATCH)
+	@if find $(ECO_SRC) -name '*.rej' | grep -q .; then echo "eco-src: rejected hunks"; exit 1; fi
+	python3 -c 'import json, sys; \
+	  source = sys.argv[1] + "/"; \
+	  design = json.load(open("design.json")); \
+	  design["files"] = [source + name for name in design["files"]]; \
+	  bench = design["bench"]; \
+	  bench["files"] = [source + name for name in bench["files"]]; \
+	  bench["inc"] = [source + name for name in bench["inc"]]; \
+	  bench["data"] = [source + name for name in bench["data"]]; \
+	  design["model"] = source + design["model"]; \
+	  json.dump(design, open(source + "design.json", "w"), indent=2)' $(ECO_SRC)
+
+# TRACE BIT SELECTION
+# A gate model of one group and register traces of the frozen bench feed the selection. The
+# group's own default depth is 8, so the block's depth of 12 is set here.
+TRACE_SELECT_DIR = build/trace_select
+TRACE_SELECT_RTL = rtl/binner_pkg.sv rtl/binner_sram.sv rtl/binner_hold_queue.sv rtl/binner_split_engine.sv rtl/binner_group.sv
+TRACE_SELECT_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TRACE_SELECT_SOURCES := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+$(TRACE_SELECT_DIR)/group.json: $(TRACE_SELECT_RTL)
+	mkdir -p $(TRACE_SELECT_DIR)
+	yosys -q -l $(TRACE_SELECT_DIR)/group.log -p "\
+	  read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib; \
+	  read_slang -G HOLD_DEPTH=12 --top binner_group $(TRACE_SELECT_RTL); \
+	  hierarchy -top binner_group; \
+	  proc; \
+	  flatten; \
+	  setattr -set keep 1 t:\$$dff t:\$$adff t:\$$sdff t:\$$dffe; \
+	  synth -top binner_group; \
+	  dffunmap; \
+	  abc -g AND,NAND,OR,NOR,XOR,XNOR,ANDNOT,ORNOT,MUX; \
+	  opt_clean; \
+	  write_json $@"
+
+$(TRACE_SELECT_DIR)/obj/Vtrace_dump_top: $(TRACE_SELECT_SOURCES) scripts/trace_dump_top.sv
+	verilator --binary --timing --trace -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  --top-module trace_dump_top --timescale 1ns/1ps -Itb -Mdir $(TRACE_SELECT_DIR)/obj \
+	  $(TRACE_SELECT_CELLS) models/fakeram_256x64.sv $(TRACE_SELECT_SOURCES) scripts/trace_dump_top.sv \
+	  > $(TRACE_SELECT_DIR)/verilator.log 2>&1
+
+$(TRACE_SELECT_DIR)/%.vcd: $(TRACE_SELECT_DIR)/obj/Vtrace_dump_top
+	$< +test=$* +period_ns=1 +dump=$@ > $(TRACE_SELECT_DIR)/$*.log 2>&1
+	grep -q '^BENCH PASS' $(TRACE_SELECT_DIR)/$*.log
+
+.PHONY: trace-bits
+trace-bits: $(TRACE_SELECT_DIR)/group.json $(TRACE_SELECT_DIR)/split.vcd $(TRACE_SELECT_DIR)/workload.vcd
+	python3 scripts/select_trace_bits.py --model $(TRACE_SELECT_DIR)/group.json \
+	  --choose $(TRACE_SELECT_DIR)/split.vcd --measure $(TRACE_SELECT_DIR)/workload.vcd \
+	  --command "make trace-bits" --output eco/trace_bits.txt
+
+# TRACE WORD MONITOR
+# The sign-off bench sees only the ports. This wrapper also compares every trace word of the
+# patched design with the group registers that it is made from, in each of the bench's runs.
+ECO_MONITOR_DIR = build/eco/monitor
+
+.PHONY: eco-trace-monitor
+eco-trace-monitor: eco-src
+	mkdir -p $(ECO_MONITOR_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  --top-module trace_state_monitor --timescale 1ns/1ps -I$(ECO_SRC)/tb -Mdir $(ECO_MONITOR_DIR)/obj \
+	  $(TRACE_SELECT_CELLS) models/fakeram_256x64.sv \
+	  $$(python3 -c "import json; d = json.load(open('$(ECO_SRC)/design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
+	  eco/trace_state_monitor.sv > $(ECO_MONITOR_DIR)/build.log 2>&1
+	python3 -c "import json; [print(run) for run in json.load(open('$(ECO_SRC)/design.json'))['bench']['plusargs']]" | \
+	while read -r run; do \
+	  log=$(ECO_MONITOR_DIR)/$$(echo $$run | tr ' +=' '_.-').log; \
+	  timeout 300 $(ECO_MONITOR_DIR)/obj/Vtrace_state_monitor $$run +period_ns=1 > $$log 2>&1; \
+	  verdict="$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1), $$(grep -E '^TRACE MONITOR (PASS|FAIL)' $$log)"; \
+	  echo "$$run: $$verdict"; \
+	  case "$$verdict" in "BENCH PASS, TRACE MONITOR PASS"*) ;; *) exit 1 ;; esac; \
+	done
