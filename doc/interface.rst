@@ -388,7 +388,9 @@ wide and wraps.
      - SPARE
      - RW
      - 0
-     - read back only, drives nothing
+     - read back only in the frozen design. The late change uses it to
+       select the second trace word (section Late change: second trace
+       word).
    * - 0x00C
      - COUNTER_CLEAR
      - 0
@@ -528,6 +530,104 @@ TRACE_SELECT.GROUP while TRACE_SELECT.ENABLE is 1. It is zero otherwise.
    * - 31:23
      - zero
 
+Late change: second trace word
+==============================
+
+The late change adds a second trace word for each group. The frozen design
+has only the first word, and TRACE_SELECT.SPARE drives nothing there. With
+the late change, ``trace_data`` shows the second word of the group selected
+by TRACE_SELECT.GROUP while TRACE_SELECT.ENABLE and TRACE_SELECT.SPARE are
+both 1. ENABLE still clears the port, so SPARE set alone leaves it at zero.
+No register address or reset value changes.
+
+Every bit of the second word is one register bit of the group, registered
+once more on ``clk`` like the first word. The bits were chosen by state
+restoration (*Jeannette-BIN specification*, section Late change: second
+trace group), so most of the group's other state can be worked out from a
+few cycles of the word. Names are those of the group's RTL.
+
+.. list-table:: ``trace_data[31:0]`` with SPARE set
+   :header-rows: 1
+
+   * - Bits
+     - Register bits
+     - Meaning
+   * - 0
+     - ``u_split_engine.active``
+     - the split engine copies a tile
+   * - 3:1
+     - ``u_split_engine.slot[2:0]``
+     - pool slot of the split in progress, or of the last one
+   * - 4
+     - ``u_split_engine.read_index[0][0]``
+     - bit 0 of the split engine's read count on list bank 0
+   * - 5
+     - ``u_split_engine.read_index[1][0]``
+     - bit 0 of the split engine's read count on list bank 1
+   * - 6
+     - ``u_split_engine.reserved[0][0]``
+     - bit 0 of the reads in flight on list bank 0
+   * - 11:7
+     - ``u_split_engine.pool_write_address[0][4:0]``
+     - sub-bin half and entry of the split engine's last pool bank 0 write
+       address
+   * - 12
+     - ``u_hold_queue.entry_valid[1]``
+     - hold-queue entry 1 holds an append or token
+   * - 13
+     - ``u_hold_queue.entry_valid[3]``
+     - hold-queue entry 3 holds an append or token
+   * - 14
+     - ``u_hold_queue.write_pointer[0]``
+     - bit 0 of the hold-queue write pointer
+   * - 15
+     - ``stage_valid``
+     - the stage in front of the hold queue holds the head
+   * - 16
+     - ``stage_onehot[11]``
+     - the stage holds local tile 11
+   * - 17
+     - ``stage_mode[0]``
+     - the stage's tile is split pending
+   * - 18
+     - ``stage_slot[0]``
+     - bit 0 of the stage's pool slot
+   * - 19
+     - ``subbin_count[7][15]``
+     - bit 0 of the count of slot 7, quadrant 3
+   * - 20
+     - ``u_pool0.chip_enable``
+     - pool bank 0 is accessed in this cycle
+   * - 23:21
+     - ``u_pool0.address[4]``, ``[3]``, ``[1]``
+     - bits of the pool bank 0 address
+   * - 24
+     - ``u_pool1.chip_enable``
+     - pool bank 1 is accessed in this cycle
+   * - 31:25
+     - ``u_pool1.address[7:2]``, ``u_pool1.address[0]``
+     - pool bank 1 address without bit 1. Bits 31:29 are the slot.
+
+The word follows these rules, which the testbench checks:
+
+- At rest the bits 0, 4 to 10, 12, 13, 15, 17, 19, 20 and 24 are zero. The
+  slot in bits 3:1 is that of the last split in the group, so after a pass
+  without a flush it is one less than the number of the group's tiles that
+  took more than 16 appends.
+- An entry of the hold queue is valid only while the stage holds the head.
+- A split and every pool access of a pass use only the slots that the pass
+  has taken in the group, from slot 0 up.
+- At the flush drain of a full pool, the group shows the split engine idle
+  in slot 7 and the blocked append in the stage.
+
+A write to TRACE_SELECT that changes GROUP, ENABLE or SPARE takes effect in
+one step. The register file applies the write on the ``s_axi_aclk`` edge
+that raises ``s_axi_bvalid``. The word registered on the next ``clk`` edge
+still shows the old selection, and the word registered on the ``clk`` edge
+after that shows the new one, with all three fields changed together. This
+holds while the control mask is lifted. After a core reset, ENABLE follows
+the mask (section Register map).
+
 Requests that meet
 ==================
 
@@ -605,7 +705,8 @@ either order.
      - not accepted
    * - TRACE_SELECT written while the trace runs
      - the trace word switches to the new selection within a few cycles.
-       The exact cycle is free.
+       The exact cycle is free in the frozen design. With the late change it
+       is exact (section Late change: second trace word).
    * - core reset during an AXI transfer
      - ``s_axi_aclk`` stops, so both ends pause, and the transfer completes
        after the release. A command that reaches the core while the

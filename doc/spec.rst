@@ -921,3 +921,58 @@ count:
      - 13,765 in chains
      - seven of 1,955 or 1,956
      - one of 74
+
+Late change: second trace group
+===============================
+
+After sign-off the debug team asked for a second trace word on the trace
+port, showing the split engine, the hold queue and the pool use of one group.
+TRACE_SELECT.SPARE selects it, and TRACE_SELECT.GROUP names the group as for
+the first word. The change lands as an ECO on the signed-off layout, so it
+adds no register to a group and no logic beyond the trace multiplexer.
+
+- ``binner_registers`` gets one core register, ``trace_spare``. It is cleared
+  by the core reset and loads ``trace_spare_field`` on every ``clk`` edge,
+  beside ``trace_group``.
+- Each ``binner_group`` brings out ``trace_state[31:0]``, a concatenation of
+  32 of its existing register bits. The split engine, the hold queue and the
+  SRAM wrapper get output ports that are wires from those registers.
+- ``binner_trace`` registers ``spare ? state[group] : word`` under the same
+  clear as before, so the port stays registered on ``clk`` with the same
+  output budget.
+
+The word's bits and the switching rule are given in *Jeannette-BIN
+interface*, section Late change: second trace word. The RTL change is kept
+as a patch to a copy of the frozen sources.
+
+Choice of the traced bits
+-------------------------
+
+Thirty-two bits cannot show the 653 state bits of a group's split engine,
+hold queue and pool use. We chose them so that the untraced bits can be
+restored from a few cycles of the trace, following *Automated Silicon Debug
+Data Analysis Techniques for a Hardware Data Acquisition Environment*,
+Section II-B (state restoration from traced signals) and Section IV
+(alternative signal search and its register model).
+
+- The candidates are every register bit of the split engine, of the hold
+  queue with its stage, and of the pool use (slot allocation, tile modes and
+  slots, sub-bin counts and the pool SRAM input registers). The 64-bit
+  entry records in the queue, the stage and the split engine's buffers are
+  data, not state, and are left out.
+- The next-state logic comes from a flattened gate model of one group at
+  HOLD_DEPTH 12, made by open synthesis with every register kept.
+- In a window of 9 cycles a traced bit is known in every cycle, and every
+  other register and every group input is unknown, except the reset, which
+  is 0 because windows are taken outside reset. Three-valued forward
+  implication and backward justification through the gates and registers
+  run to a fixed point. A bit counts as restored when it is known in the
+  middle cycle and equals the simulated value.
+- A greedy search adds, 32 times, the bit that makes the most candidate
+  values known over 48 windows of the bench's split run, drawn from all four
+  groups.
+
+The restored fraction is measured on a different run, 2,000 windows of the
+workload run: 5.5% of the untraced candidate values are restored. The
+record *Trace bit selection* in runs/ gives the figures and the limits of the
+method as implemented.
