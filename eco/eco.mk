@@ -78,7 +78,7 @@ eco-trace-monitor: eco-src
 	  eco/trace_state_monitor.sv > $(ECO_MONITOR_DIR)/build.log 2>&1
 	python3 -c "import json; [print(run) for run in json.load(open('$(ECO_SRC)/design.json'))['bench']['plusargs']]" | \
 	while read -r run; do \
-	  log=$(ECO_MONITOR_DIR)/$$(echo $$run | tr ' +=' '_.-').log; \
+	  log=$(ECO_MONITOR_DIR)/$$(echo $$run | sed 's/+//g; s/ /,/g').log; \
 	  timeout 300 $(ECO_MONITOR_DIR)/obj/Vtrace_state_monitor $$run +period_ns=1 > $$log 2>&1; \
 	  verdict="$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1), $$(grep -E '^TRACE MONITOR (PASS|FAIL)' $$log)"; \
 	  echo "$$run: $$verdict"; \
