@@ -71,3 +71,21 @@ taps and fill. Each run has a short record beside this file.
      - 0
      - 0
      - 8174
+   * - trace-selection
+     - fc8c079 (frozen RTL and bench)
+     - choice of the second trace word's bits
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - eco-trace-word
+     - 46bdebf (patched RTL and bench)
+     - RTL testbench of the late change
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
