@@ -534,11 +534,11 @@ class Problem:
 
 
 # SEARCH
-def greedy(problem, windows, bits, log):
-    traced = []
-    remaining = list(range(len(problem.candidates)))
-    history = []
-    for step in range(bits):
+def greedy(problem, windows, bits, required, log):
+    traced = list(required)
+    remaining = [candidate for candidate in range(len(problem.candidates)) if candidate not in required]
+    history = [(problem.candidates[candidate][0], None) for candidate in required]
+    for step in range(len(required), bits):
         started = time.time()
         restored, _, _ = problem.evaluate(traced, remaining, windows)
         # a traced bit is known without restoration, so it counts once for itself
@@ -593,6 +593,8 @@ def main():
     parser.add_argument("--measure-windows", type=int, default=2000)
     parser.add_argument("--bits", type=int, default=32)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--require", nargs="+", default=[], metavar="REGISTER",
+                        help="registers traced in full before the search adds bits")
     parser.add_argument("--output", required=True)
     parser.add_argument("--command", default=None, help="command line written into the output header")
     arguments = parser.parse_args()
@@ -614,6 +616,18 @@ def main():
             for index in range(width):
                 candidates.append((bit_name(register, width, index), register, index))
     log(f"candidates: {len(candidates)} bits in {len(registers)} registers")
+
+    # REQUIRED REGISTERS
+    required = []
+    for register in arguments.require:
+        if register not in units:
+            raise Failure(f"required register {register} is not a candidate")
+        bits = [number for number, candidate in enumerate(candidates) if candidate[1] == register]
+        required.extend(bit for bit in bits if bit not in required)
+    if len(required) > arguments.bits:
+        raise Failure(f"the required registers have {len(required)} bits, the word has {arguments.bits}")
+    if required:
+        log(f"required: {len(required)} bits of {', '.join(arguments.require)}")
 
     groups = [int(group) for group in arguments.groups.split(",")]
     traces = []
@@ -638,7 +652,7 @@ def main():
     problem.evaluate(list(range(len(candidates))), [None], choose_windows[::6][:8])
     log("consistency: every candidate traced in 8 windows, no conflict with the gate model")
 
-    traced, history = greedy(problem, choose_windows, arguments.bits, log)
+    traced, history = greedy(problem, choose_windows, arguments.bits, required, log)
     chosen = word_order(problem, traced, units)
 
     restored, total, per_bit = measure(problem, chosen, measure_windows, 250)
@@ -660,10 +674,15 @@ def main():
             handle.write(f"# restored {restored} of {total} untraced candidate bit values "
                          f"({100 * fraction:.1f}%) over {len(measure_windows)} windows of "
                          f"{' '.join(arguments.measure)}\n")
+            handle.write(f"# on the choice run: restored {chosen_restored} of {chosen_total} "
+                         f"({100 * chosen_restored / max(chosen_total, 1):.1f}%)\n")
             handle.write(f"# candidates: {len(candidates)} bits; "
                          + "; ".join(f"{unit} {sum(1 for c in candidates if units[c[1]] == unit)}"
                                      for unit, _ in UNITS) + "\n")
-            handle.write("# greedy order: " + ", ".join(name for name, _ in history) + "\n")
+            if required:
+                handle.write(f"# required: {' '.join(arguments.require)} ({len(required)} bits)\n")
+            handle.write("# greedy order: " + ", ".join(name for name, score in history if score is not None)
+                         + "\n")
             handle.write("# word bit, register bit relative to binner_group, netlist name where it differs\n")
             for position, candidate in enumerate(chosen):
                 name, register, index = candidates[candidate]
