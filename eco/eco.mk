@@ -26,7 +26,10 @@ eco-src:
 
 # TRACE BIT SELECTION
 # A gate model of one group and register traces of the frozen bench feed the selection. The
-# group's own default depth is 8, so the block's depth of 12 is set here.
+# group's own default depth is 8, so the block's depth of 12 is set here. The hold-queue free
+# count and the pool slot flags are traced in full, because the word must show occupancy and
+# pool use directly, and the search fills the other bits.
+TRACE_REQUIRED = u_hold_queue.free_count slot_free
 TRACE_SELECT_DIR = build/trace_select
 TRACE_SELECT_RTL = rtl/binner_pkg.sv rtl/binner_sram.sv rtl/binner_hold_queue.sv rtl/binner_split_engine.sv rtl/binner_group.sv
 TRACE_SELECT_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -61,7 +64,7 @@ $(TRACE_SELECT_DIR)/%.vcd: $(TRACE_SELECT_DIR)/obj/Vtrace_dump_top
 trace-bits: $(TRACE_SELECT_DIR)/group.json $(TRACE_SELECT_DIR)/split.vcd $(TRACE_SELECT_DIR)/workload.vcd
 	python3 scripts/select_trace_bits.py --model $(TRACE_SELECT_DIR)/group.json \
 	  --choose $(TRACE_SELECT_DIR)/split.vcd --measure $(TRACE_SELECT_DIR)/workload.vcd \
-	  --command "make trace-bits" --output eco/trace_bits.txt
+	  --require $(TRACE_REQUIRED) --command "make trace-bits" --output eco/trace_bits.txt
 
 # TRACE WORD MONITOR
 # The sign-off bench sees only the ports. This wrapper also compares every trace word of the
