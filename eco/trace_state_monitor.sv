@@ -5,11 +5,10 @@ module trace_state_monitor;
 
   // Register bits of the second word, written from the bit list and not from the RTL's wiring.
   `define STATE_WORD(G) { \
-    G.u_pool1.address[7:2], G.u_pool1.address[0], G.u_pool1.chip_enable, \
-    G.u_pool0.address[4:3], G.u_pool0.address[1], G.u_pool0.chip_enable, \
-    G.subbin_count[7][15], G.stage_slot[0], G.stage_mode[0], G.stage_onehot[11], G.stage_valid, \
-    G.u_hold_queue.write_pointer[0], G.u_hold_queue.entry_valid[3], G.u_hold_queue.entry_valid[1], \
-    G.u_split_engine.pool_write_address[0][4:0], G.u_split_engine.reserved[0][0], \
+    G.u_pool1.address[4:1], G.u_pool1.chip_enable, G.u_pool0.chip_enable, G.tile_mode[11][0], \
+    G.slot_free, G.stage_mode[1], G.stage_token, G.u_hold_queue.free_count, \
+    G.u_hold_queue.write_pointer[0], G.u_hold_queue.entry_valid[1], \
+    G.u_split_engine.pool_write_address[0][4:3], G.u_split_engine.pool_write_address[0][1], \
     G.u_split_engine.read_index[1][0], G.u_split_engine.read_index[0][0], G.u_split_engine.slot, \
     G.u_split_engine.active}
 
