@@ -537,96 +537,163 @@ The late change adds a second trace word for each group. The frozen design
 has only the first word, and TRACE_SELECT.SPARE drives nothing there. With
 the late change, ``trace_data`` shows the second word of the group selected
 by TRACE_SELECT.GROUP while TRACE_SELECT.ENABLE and TRACE_SELECT.SPARE are
-both 1. ENABLE still clears the port, so SPARE set alone leaves it at zero.
-No register address or reset value changes.
+both 1. No register address or reset value changes.
+
+The word is gated by the same enable as the first word. That enable is the
+core register ``trace_enable`` of ``binner_registers``, which loads
+TRACE_SELECT.ENABLE masked by the control mask (``controls_valid &
+trace_enable_field``) on every ``clk`` edge. While it is 0, ``trace_data``
+is zero whatever SPARE and GROUP hold, so SPARE set alone leaves the port at
+zero.
 
 Every bit of the second word is one register bit of the group, registered
-once more on ``clk`` like the first word. The bits were chosen by state
-restoration (*Jeannette-BIN specification*, section Late change: second
-trace group), so most of the group's other state can be worked out from a
-few cycles of the word. Names are those of the group's RTL.
+once more on ``clk`` like the first word. Names are those of the group's RTL.
+The hold-queue free count and the pool slot flags are traced in full, so
+occupancy (HOLD_DEPTH minus the free count) and pool use are read directly.
+The other 20 bits were chosen by state restoration (*Jeannette-BIN
+specification*, section Late change: second trace group).
 
 .. list-table:: ``trace_data[31:0]`` with SPARE set
    :header-rows: 1
+   :widths: 8 34 16 42
 
    * - Bits
      - Register bits
+     - Reset value
      - Meaning
    * - 0
      - ``u_split_engine.active``
+     - 0
      - the split engine copies a tile
    * - 3:1
      - ``u_split_engine.slot[2:0]``
-     - pool slot of the split in progress, or of the last one
+     - undefined until first loaded
+     - pool slot of the split in progress, or of the last split started
    * - 4
      - ``u_split_engine.read_index[0][0]``
+     - 0
      - bit 0 of the split engine's read count on list bank 0
    * - 5
      - ``u_split_engine.read_index[1][0]``
+     - 0
      - bit 0 of the split engine's read count on list bank 1
-   * - 6
-     - ``u_split_engine.reserved[0][0]``
-     - bit 0 of the reads in flight on list bank 0
-   * - 11:7
-     - ``u_split_engine.pool_write_address[0][4:0]``
-     - sub-bin half and entry of the split engine's last pool bank 0 write
-       address
-   * - 12
+   * - 8:7, 6
+     - ``u_split_engine.pool_write_address[0][4:3]``, ``[1]``
+     - undefined until first loaded
+     - bits of the split engine's pool bank 0 write address register.
+       Bit 8 is the sub-bin half, bits 7 and 6 are entry bits.
+   * - 9
      - ``u_hold_queue.entry_valid[1]``
+     - 0
      - hold-queue entry 1 holds an append or token
-   * - 13
-     - ``u_hold_queue.entry_valid[3]``
-     - hold-queue entry 3 holds an append or token
-   * - 14
+   * - 10
      - ``u_hold_queue.write_pointer[0]``
+     - 0
      - bit 0 of the hold-queue write pointer
+   * - 14:11
+     - ``u_hold_queue.free_count[3:0]``
+     - HOLD_DEPTH (12)
+     - free hold-queue entries. The queue holds HOLD_DEPTH minus this value.
    * - 15
-     - ``stage_valid``
-     - the stage in front of the hold queue holds the head
+     - ``stage_token``
+     - undefined until first loaded
+     - the stage holds, or last held, a pass-end token
    * - 16
-     - ``stage_onehot[11]``
-     - the stage holds local tile 11
-   * - 17
-     - ``stage_mode[0]``
-     - the stage's tile is split pending
-   * - 18
-     - ``stage_slot[0]``
-     - bit 0 of the stage's pool slot
-   * - 19
-     - ``subbin_count[7][15]``
-     - bit 0 of the count of slot 7, quadrant 3
-   * - 20
+     - ``stage_mode[1]``
+     - 0
+     - the stage's tile is split
+   * - 24:17
+     - ``slot_free[7:0]``
+     - all ones
+     - bit 17 + s is set while pool slot s is free
+   * - 25
+     - ``tile_mode[11][0]``
+     - 0
+     - local tile 11 is split pending
+   * - 26
      - ``u_pool0.chip_enable``
+     - 0
      - pool bank 0 is accessed in this cycle
-   * - 23:21
-     - ``u_pool0.address[4]``, ``[3]``, ``[1]``
-     - bits of the pool bank 0 address
-   * - 24
+   * - 27
      - ``u_pool1.chip_enable``
+     - 0
      - pool bank 1 is accessed in this cycle
-   * - 31:25
-     - ``u_pool1.address[7:2]``, ``u_pool1.address[0]``
-     - pool bank 1 address without bit 1. Bits 31:29 are the slot.
+   * - 31:28
+     - ``u_pool1.address[4:1]``
+     - undefined until first loaded
+     - bits of the pool bank 1 address register
+
+The four registers without a reset are data registers. The split slot loads
+at every split start and ``stage_token`` whenever the stage loads. The pool
+bank 0 write address register loads on every ``clk`` edge, in reset too, from
+the split slot, the sub-bin counts and the last read data of list bank 0. The
+pool bank 1 address register loads on every ``clk`` edge from the pool bank 1
+request address. In silicon these bits hold some value from power-up, which
+carries no information until they are first loaded. In a four-state
+simulation they stay unknown (X) until loaded from known values, for example
+the split slot until the group's first split after power-up. A debugger must
+treat them as unknown until then. The four-state reset check watches only
+control outputs, so these bits cannot make it fail, and the testbench checks
+them only after traffic has loaded them.
+
+State restoration works out only a small part of the group's untraced state
+from the word. Over 2,000 windows of 9 cycles of the bench's workload run,
+4.2% of the untraced candidate register values are restored, against 5.5%
+for the bits chosen before occupancy and pool use were required. The
+selection script stops on any restored value that differs from the
+simulation, so no value was restored wrongly. The registers that are mostly
+restored are ``u_split_engine.returning`` (99.5%),
+``u_split_engine.pool_write_valid`` (99.0%), the pool SRAM write enables
+(95%) and ``u_split_engine.job_count`` (91.0%). The figures are given in the
+record *Trace bit selection* in runs/.
 
 The word follows these rules, which the testbench checks:
 
-- At rest the bits 0, 4 to 10, 12, 13, 15, 17, 19, 20 and 24 are zero. The
-  slot in bits 3:1 is that of the last split in the group, so after a pass
-  without a flush it is one less than the number of the group's tiles that
-  took more than 16 appends.
-- An entry of the hold queue is valid only while the stage holds the head.
-- A split and every pool access of a pass use only the slots that the pass
-  has taken in the group, from slot 0 up.
-- At the flush drain of a full pool, the group shows the split engine idle
-  in slot 7 and the blocked append in the stage.
+- At rest bits 0, 4 to 7, 9, 16 and 25 to 30 are zero, the free count is
+  HOLD_DEPTH and every slot flag is set. Bits 8, 10, 15 and 31 depend on
+  the data of the last pass and are not fixed.
+- The split slot in bits 3:1 is that of the last split started in the group
+  since power-up. After a pass with k > 0 splits in the group and no flush
+  drain, it is k - 1. A pass without a split in the group leaves it
+  unchanged.
+- The free count never exceeds HOLD_DEPTH, and entry 1 is valid only while
+  the free count is below HOLD_DEPTH.
+- Slots are taken from slot 0 up and freed together by the drain, so the
+  slot flags are always ones above a run of zeros from bit 17. A pass never
+  has more slots taken in the group than the group's tiles that took more
+  than 16 appends in it.
+- While bit 0 is set, the flag of the slot in bits 3:1 is clear.
+- At a flush drain whose only cause is a full pool in the selected group,
+  that group shows the split engine idle in slot 7 and no slot free. The
+  rule does not hold for a group that did not raise the flush.
 
 A write to TRACE_SELECT that changes GROUP, ENABLE or SPARE takes effect in
 one step. The register file applies the write on the ``s_axi_aclk`` edge
-that raises ``s_axi_bvalid``. The word registered on the next ``clk`` edge
-still shows the old selection, and the word registered on the ``clk`` edge
-after that shows the new one, with all three fields changed together. This
-holds while the control mask is lifted. After a core reset, ENABLE follows
-the mask (section Register map).
+that raises ``s_axi_bvalid`` (edge B). The word registered on edge B + 1
+still shows the old selection, and the word registered on edge B + 2 shows
+the new one, with all three fields changed together. This holds while the
+control mask is lifted.
+
+The resets act on the second word as follows:
+
+- Core reset. ``trace_data`` is zero from the second ``clk`` edge of the
+  reset, as for the first word. The register file keeps TRACE_SELECT, and
+  the control mask holds the enable at 0 until edge E4 + 1 (section Command
+  timing). With ENABLE and SPARE set in TRACE_SELECT, the first word that
+  shows the selection, and so the first non-zero word, is the one
+  registered at E5, eight ``clk`` edges after E1. It shows the free count
+  at HOLD_DEPTH and every slot flag set.
+- AXI reset alone. Let A1 be the first ``s_axi_aclk`` rising edge after
+  ``s_axi_aresetn`` falls. The words registered at ``clk`` edges A1 + 1 and
+  A1 + 2 still show the selection, and ``trace_data`` is zero from edge
+  A1 + 3. The reset returns TRACE_SELECT to 0, so the port stays zero after
+  the reset ends until TRACE_SELECT is written with ENABLE set, and the
+  word then follows the write as above.
+
+The second word carries no marker bit, since all 32 bits hold state. The
+capture side knows which word it sees from the TRACE_SELECT value that it
+wrote and from the switching cycle above. Bits 31:23 are zero in the first
+word only, so they must not be taken as a marker.
 
 Requests that meet
 ==================

@@ -921,6 +921,15 @@ count:
      - 13,765 in chains
      - seven of 1,955 or 1,956
      - one of 74
+   * - measured, late change layout
+     - 13,766 in chains
+     - chain 2 of 1,957, the others as above
+     - one of 74
+
+At the late change the new register ``u_registers.trace_spare`` joins chain 2
+(``scan_in[2]`` to ``scan_out[2]``) right after
+``u_registers.trace_group[0]``, so chain 2 grows from 1,956 flip-flops at the
+frozen level to 1,957. Every other chain keeps its length and order.
 
 Late change: second trace group
 ===============================
@@ -938,8 +947,10 @@ adds no register to a group and no logic beyond the trace multiplexer.
   32 of its existing register bits. The split engine, the hold queue and the
   SRAM wrapper get output ports that are wires from those registers.
 - ``binner_trace`` registers ``spare ? state[group] : word`` under the same
-  clear as before, so the port stays registered on ``clk`` with the same
-  output budget.
+  clear as before (``reset || !enable``), so the port stays registered on
+  ``clk`` with the same output budget. The enable is ``trace_enable`` of
+  ``binner_registers``, the masked core copy of TRACE_SELECT.ENABLE
+  (``controls_valid & trace_enable_field``), and it gates both words alike.
 
 The word's bits and the switching rule are given in *Jeannette-BIN
 interface*, section Late change: second trace word. The RTL change is kept
@@ -949,11 +960,15 @@ Choice of the traced bits
 -------------------------
 
 Thirty-two bits cannot show the 653 state bits of a group's split engine,
-hold queue and pool use. We chose them so that the untraced bits can be
-restored from a few cycles of the trace, following *Automated Silicon Debug
-Data Analysis Techniques for a Hardware Data Acquisition Environment*,
-Section II-B (state restoration from traced signals) and Section IV
-(alternative signal search and its register model).
+hold queue and pool use. The request names occupancy and pool use, so the
+word carries them directly: the four bits of ``u_hold_queue.free_count`` and
+the eight pool slot flags ``slot_free`` are traced in full. Section IV of
+*Automated Silicon Debug Data Analysis Techniques for a Hardware Data
+Acquisition Environment* starts from the signals that the debugger must see,
+and these two registers are those signals here. We chose the other 20 bits
+so that untraced bits can be restored from a few cycles of the trace,
+following Section II-B of that paper (state restoration from traced signals)
+and Section IV (alternative signal search and its register model).
 
 - The candidates are every register bit of the split engine, of the hold
   queue with its stage, and of the pool use (slot allocation, tile modes and
@@ -968,11 +983,18 @@ Section II-B (state restoration from traced signals) and Section IV
   implication and backward justification through the gates and registers
   run to a fixed point. A bit counts as restored when it is known in the
   middle cycle and equals the simulated value.
-- A greedy search adds, 32 times, the bit that makes the most candidate
-  values known over 48 windows of the bench's split run, drawn from all four
-  groups.
+- The search starts from the 12 required bits and adds, 20 times, the bit
+  that makes the most candidate values known over 48 windows of the bench's
+  split run, drawn from all four groups.
+- The script stops on any restored value that differs from the simulation.
 
 The restored fraction is measured on a different run, 2,000 windows of the
-workload run: 5.5% of the untraced candidate values are restored. The
-record *Trace bit selection* in runs/ gives the figures and the limits of the
-method as implemented.
+workload run. The chosen word restores 4.2% of the untraced candidate
+values, and none wrongly. The earlier choice without required registers
+restored 5.5%, but showed neither the queue occupancy nor the pool use. Most
+of the restored values come from a few registers: the split engine's read
+return pipeline and pool write valids, the pool write enables and the split
+job count are restored in more than 90% of the windows. The tile tables and
+the sub-bin counts, which make most of the candidates, are almost never
+restored. The record *Trace bit selection* in runs/ gives the figures and
+the limits of the method as implemented.
