@@ -998,3 +998,59 @@ job count are restored in more than 90% of the windows. The tile tables and
 the sub-bin counts, which make most of the candidates, are almost never
 restored. The record *Trace bit selection* in runs/ gives the figures and
 the limits of the method as implemented.
+
+ECO layout
+----------
+
+The late change is built on the frozen final layout by a layout stage of its
+own (``make eco``), which never reruns a frozen stage. The script finds every
+object it needs by name or by connection, and fails when one is missing or
+not as expected.
+
+- The traced registers of each group are found by their RTL names from the
+  bit list. Where synthesis flattened an array port, the list gives the
+  netlist name beside the RTL name.
+- The synchronous core reset is taken from the NOR gate that clears
+  ``trace_group[0]``, whose other input is the register field.
+- ``trace_spare`` copies that gate and sits beside ``trace_group[0]``. It
+  joins that register's clock net and scan enable and follows it in its
+  scan chain, which grows by one flop.
+- Each traced register drives a buffer beside it, so that its own paths see
+  one small load and not a long wire to the trace registers at the south
+  edge.
+- A shared decode forms ``active = spare & enable & ~reset`` and one inverted
+  select for each group. Beside each trace register, two OAI22 gates form the
+  four products of select and register value, and an AO211 joins them to the
+  first word gated by ``~active``. Every scan flop of the library has only a
+  QN output, so the products take QN with the inverted select.
+- The frozen netlist keeps registers for the reserved bits 31:23 of the first
+  word, with a tie cell on each D pin. For those nine bits an OR2 replaces the
+  tie cell.
+
+Every start cell and net is held, locked and don't-touch, while the new
+cells are legalized, repaired for slew, setup and hold, routed and repaired
+again on extracted wires. Only the patch's cells and nets and what repair
+adds to them can change. The nets that gained or lost a pin lose their
+detailed wires and are routed again, and fill is placed again.
+
+Targets of the ECO
+^^^^^^^^^^^^^^^^^^
+
+The patch's size follows from the word. It adds 128 tap buffers, 32 times
+three gates, eight decode cells, and the register with its clear gate, 234
+cells in all. Repair adds a few buffers on the long tap nets, for which we
+allow 66, so the goal is at most 300 cells added. The nine tie cells are the
+only cells removed, and no start cell may move or change size. The patch
+makes 234 nets and changes the pins of 158 start nets: the 128 traced
+registers' outputs, the 23 first-word nets, the select, enable, reset and
+spare field nets, and the scan and clock nets of the new register. That is
+392 nets, and with repair's nets the goal is at most 500 nets rerouted.
+
+The trace path runs from a group's register, through its tap buffer and up to
+about 290 um of wire, to the trace registers at the south edge. In the ECO
+stage's own extraction at the slow corner the worst such path (group 3's
+``stage_token`` to bit 15) takes 367 ps from clock to D and keeps 532 ps of
+slack, and the shortest keeps 55 ps of hold at the fast corner. The worst new
+path is not a trace path but the core reset, which reaches the decode through
+the reset buffers beside the register file and keeps 82 ps. The sign-off
+figures of the ECO are in the run record *ECO layout* in runs/.
