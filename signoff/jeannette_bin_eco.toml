@@ -23,7 +23,7 @@ reason = "the tie cells of trace bits 31:23 are replaced by the second word, and
 # Derived in the specification's section on the late change.
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 300
 
 [[goal]]
 figure = "cells_removed"
@@ -31,4 +31,4 @@ max = 9
 
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 500
