@@ -276,5 +276,28 @@ signed off, and the ECO's views replace them from then on.
 ECO changes
 -----------
 
-The ECO's changes at the registers and the trace port will be described here
-when the ECO lands.
+The ECO adds the second trace word (*Jeannette-BIN interface*, section Late
+change: second trace word). For the chip the change is small:
+
+- No port, pin, register address or reset value changes. TRACE_SELECT.SPARE,
+  which the frozen level stores and reads back without effect, selects the
+  second word on ``trace_data`` while TRACE_SELECT.ENABLE is set. Software
+  that leaves SPARE at 0 sees the frozen behaviour exactly.
+- ``trace_data`` stays registered on ``clk`` with the same output budget, so
+  the chip's constraints on it are unchanged.
+- One register is added, ``u_registers.trace_spare``. It sits in the scan
+  chain right after ``u_registers.trace_group[0]``, so that chain is one flop
+  longer. The ``.scan`` file of the ECO level gives the new order, and test
+  programs must take it from there.
+
+Of the hand-off files, the GDS, the netlist, the SPEF files, the scan chain
+file and the Liberty views differ between the levels. The LEF, the pin order
+and the bump map are the same. Each level's SDC files take the port budgets
+from the register at that level's mean clock arrival, so they differ in that
+register's name and in nothing else. The timing views differ only in their
+arc values, since the ports are unchanged.
+
+Integration picks a level by its folder: ``build/handoff/frozen/`` or
+``build/handoff/eco/``. Both are built by ``make handoff`` from the same
+commit. The chip takes the ECO's folder once it is signed off, as the README
+states for each release.
