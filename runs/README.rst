@@ -89,3 +89,21 @@ taps and fill. Each run has a short record beside this file.
      - n/a
      - n/a
      - n/a
+   * - trace-selection, required bits
+     - dbd3298 (frozen RTL and bench)
+     - second choice, free count and slot flags required
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - eco-trace-word, second bit list
+     - 30d010f (patched RTL and bench)
+     - RTL testbench and monitor of the revised late change
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -63,59 +63,96 @@ Method
 * Before the search, every candidate is traced at once in 8 windows, which must give no
   conflict with the gate model.
 
+Required registers
+------------------
+
+The first choice was made by the search alone. It restored 5.5% of the untraced values, but
+its word did not show the hold-queue occupancy or the pool use that the request names. An
+empty queue and one with 8 entries gave the same traced bits, and only one sub-bin count bit
+of the pool was traced. Section IV of the paper starts from the signals that the debugger
+must see, so we made them part of the word: ``--require u_hold_queue.free_count slot_free``
+traces those 12 bits first, and the search fills the remaining 20 from that set
+(``TRACE_REQUIRED`` in ``eco/eco.mk``). Occupancy is HOLD_DEPTH minus the free count, and the
+slot flags show which pool slots are in use.
+
 Result
 ------
 
-Chosen on the split run, measured on 2,000 windows of the workload run:
+Chosen on the split run, measured on 2,000 windows of the workload run. The first choice is
+commit fc8c079, the second the current ``eco/trace_bits.txt``.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - windows
-     - untraced candidate values restored
+     - first choice, search only
+     - second choice, 12 bits required
    * - ``test=workload`` (measure)
      - 2,000
      - 68,005 of 1,242,000 (5.5%)
+     - 52,143 of 1,242,000 (4.2%)
    * - ``test=split`` (choice)
      - 48
      - 1,760 of 29,808 (5.9%)
+     - 1,291 of 29,808 (4.3%)
 
-The search took 923 s on one thread, and 898 s and 902 s when ``make trace-bits`` repeated it.
-The repeats gave the same bits and figures.
+No restored value differed from the simulation in either run, since the script stops on the
+first one that does. The second search took 316 s on one thread with 20 greedy steps. The
+first took 923 s with 32 steps, and 898 s and 902 s when ``make trace-bits`` repeated it with
+the same bits and figures.
 
-The greedy order was ``u_split_engine.active``, ``stage_valid``, ``u_split_engine.slot[1:0]``,
-``slot[2]``, the two pool chip enables, the read index bits, ``stage_mode[0]``,
-``u_hold_queue.write_pointer[0]``, pool address bits, ``stage_slot[0]``, more pool address bits,
-five bits of ``u_split_engine.pool_write_address[0]``, ``subbin_count[7][15]``,
-``u_split_engine.reserved[0][0]``, ``u_hold_queue.entry_valid[1]``, ``u_pool1.address[3]``,
-``u_hold_queue.entry_valid[3]`` and ``stage_onehot[11]``. The word order groups them by unit
-(*Jeannette-BIN interface*, section Late change: second trace word).
+After the required bits, the greedy order was ``u_split_engine.active``,
+``u_split_engine.slot[2:0]``, the two pool chip enables, ``u_split_engine.read_index[1][0]``,
+``stage_mode[1]``, ``stage_token``, ``u_split_engine.read_index[0][0]``,
+``tile_mode[11][0]``, ``u_hold_queue.entry_valid[1]``, ``u_hold_queue.write_pointer[0]``, four
+bits of ``u_pool1.address`` and three of ``u_split_engine.pool_write_address[0]``. The word
+order groups them by unit (*Jeannette-BIN interface*, section Late change: second trace
+word).
 
-The registers restored best on the workload run, over the windows:
+Restoration per register on the workload run, counted over the register's untraced bits in
+every window:
 
 .. list-table::
    :header-rows: 1
 
    * - register
-     - restored
+     - first choice
+     - second choice
    * - ``u_split_engine.returning`` (both banks)
      - 11,961 of 12,000
+     - 11,941 of 12,000
    * - ``u_split_engine.pool_write_valid``
      - 3,983 of 4,000
+     - 3,959 of 4,000
    * - ``u_pool0.write_enable``, ``u_pool1.write_enable``
      - 3,968 of 4,000
+     - 3,805 of 4,000
    * - ``u_split_engine.job_count``
      - 7,268 of 8,000
-   * - ``u_hold_queue.free_count``
-     - 7,212 of 8,000
+     - 7,276 of 8,000
+   * - ``u_split_engine.pool_write_address[0]``
+     - 6,000 of 6,000
+     - 6,285 of 10,000
    * - ``u_split_engine.subbin_count[0]``, ``[3]``
      - 9,601 of 20,000
+     - 5,310 of 20,000
+   * - ``u_pool0.address``
+     - 5,225 of 10,000
+     - 1,321 of 16,000
+   * - ``u_hold_queue.free_count``
+     - 7,212 of 8,000
+     - traced
+   * - ``slot_free``
+     - 15 of 16,000
+     - traced
 
-The tile tables (``tile_slot``, ``tile_mode``) and the pool's sub-bin counts are almost never
-restored. They change only at a split start or a drain, so a 9-cycle window rarely holds the
-event that implies them, and they make most of the 653 candidates. That is why the fraction is
-low.
+The fraction falls by 15,862 values. The free count, now traced, accounted for 7,212 of them,
+and most of the rest come from the pool bank 0 address and the split engine's sub-bin counts,
+whose bits the first choice traced or restored from traced neighbours. The tile tables
+(``tile_slot``, ``tile_mode``) and the pool's sub-bin counts are almost never restored in
+either choice. They change only at a split start or a drain, so a 9-cycle window rarely holds
+the event that implies them, and they make most of the 653 candidates.
 
 Netlist names
 -------------
@@ -138,6 +175,8 @@ Checks seen to fail
 * A VCD without ``u_hold_queue.free_count``: ``no signal u_hold_queue.free_count under
   trace_dump_top.bench.dut.u_group0 (1 missing)``, exit 1.
 * A missing gate model file: ``cannot read the gate model``, exit 1.
+* A required register that is not a candidate, ``--require u_hold_queue.free_count slot_fre``:
+  ``required register slot_fre is not a candidate``, exit 1.
 
 Limits
 ------
@@ -153,3 +192,7 @@ Limits
 * Windows are drawn uniformly outside reset, idle cycles included. Only the frozen bench's split
   and workload runs were used, and the overflow run was not.
 * Only the middle cycle of each window is counted.
+* Implication sees no invariant. ``free_slot`` is always the lowest set flag of ``slot_free``
+  and ``slot_available`` their OR, because all three are reset and loaded together, so a
+  debugger knows both from the traced flags. The script counts them as restored only where a
+  window holds the load.
