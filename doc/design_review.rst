@@ -279,6 +279,123 @@ of them needed an RTL change.
        as the integration notes say.
      - run handoff-views
 
+Review of the late change
+=========================
+
+The late change adds a second trace word, so it was reviewed like the plan.
+The review had only the requirements and the specification with the change,
+and worked the trace paths, the select changing mid-trace, the resets and
+scan through it. Findings 27 to 38 are its own, in its order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 27
+     - An empty hold queue and one with 8 entries gave the same traced bits,
+       and one sub-bin count bit was all that showed pool use.
+     - serious
+     - The selection traces ``u_hold_queue.free_count`` and ``slot_free``
+       in full and the search fills the other 20 bits from them. Occupancy
+       is HOLD_DEPTH minus the free count.
+     - run trace-selection, bench split, overflow and workload (free count
+       and slot flag rules)
+   * - 28
+     - Bits 31:23 of the first word looked constant, so synthesis might have
+       removed their registers and the ECO would drive the port from logic.
+     - none
+     - Not a fault. The frozen netlist keeps the nine registers with a tie
+       cell on each D pin, and the ECO replaces the tie cells with OR2 gates.
+       The sign-off slack and structure checks cover the port.
+     - ECO sign-off (slack, structure, frozen), run eco-layout
+   * - 29
+     - The documents said most of a group's state could be worked out, while
+       5.5% of the untraced values were restored.
+     - moderate
+     - The documents quote the measured figures (5.5% before, 4.2% after)
+       and the registers that are mostly restored. The script stops on any
+       wrong restoration, so none is counted.
+     - run trace-selection
+   * - 30
+     - The rest-state rules of the second word failed in a pass without a
+       split, for a group that did not raise the flush, and for the top bit
+       of the pool write address.
+     - moderate
+     - Each rule was checked against the RTL and the bench, and corrected
+       or dropped.
+     - bench split, overflow and workload, mutated patches in run
+       eco-trace-word
+   * - 31
+     - Registers without reset are shown in the word, with no reset value
+       given.
+     - moderate
+     - The bit table gives each bit's reset value, or undefined until first
+       loaded.
+     - four-state view in run eco-trace-word, make check-xreset on the ECO
+       netlist
+   * - 32
+     - The enable that gates the second word was not named. Gated by the
+       register field, the port would show the second word before the
+       control mask lifts.
+     - moderate
+     - The documents name ``trace_enable``, the masked core copy of
+       TRACE_SELECT.ENABLE, which gates both words. The ECO's decode takes
+       that register's output.
+     - bench workload (reset cases), enable-mask mutant in run
+       eco-trace-word
+   * - 33
+     - Reset outcomes were not exact, and a cross-reference named the wrong
+       section.
+     - low
+     - After a core reset the first non-zero word is registered at E5, and
+       after an AXI reset alone the port is zero from A1 + 3 until
+       TRACE_SELECT is written again.
+     - bench workload (reset cases)
+   * - 34
+     - The ECO re-routes the outputs of 128 traced registers and a clock leaf
+       while every start cell is held, so a worse route on a critical path
+       could not be repaired.
+     - moderate
+     - Each traced register drives one tap buffer beside it, so its own
+       paths keep their wire and see one small load. The run record compares
+       the slack before and after, and the clock check runs on the ECO.
+     - run eco-layout, make check-clock on the ECO level
+   * - 35
+     - With inverted register outputs, one uniform gate structure could
+       invert some bits.
+     - low
+     - Not a fault. Synthesis keeps every register's polarity and every
+       scan flop has QN alone, so the products take QN with inverted
+       selects for every bit. The equivalence check proves the ECO netlist
+       against the patched RTL.
+     - ECO sign-off (equiv, rtl, gatesim)
+   * - 36
+     - The trace path's budget was not derived, and long tap nets might need
+       more repeaters than the size goal allows.
+     - low
+     - The specification derives the path from the layout: 367 ps from clock
+       to D on the worst trace path, and six repair buffers in all.
+     - run eco-layout, ECO sign-off (goals, slack)
+   * - 37
+     - The second word carries no marker, so a capture cannot tell the two
+       words apart.
+     - low
+     - None, since all 32 bits are asked for. The capture side knows the
+       word from the TRACE_SELECT value it wrote and the switching cycle.
+     - bench switching checks
+   * - 38
+     - The specification's test table did not give the ECO level's chain
+       lengths.
+     - low
+     - Chain 2 holds 1,956 flops at the frozen level and 1,957 at the ECO
+       level, with ``trace_spare`` after ``trace_group[0]``.
+     - make check-scan and make check-floorplan on the ECO level
+
 Credit rule of finding 18
 =========================
 
