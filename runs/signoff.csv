@@ -14,3 +14,18 @@ jeannette_bin,setup_slack_ns,0.086922
 jeannette_bin,synth_cells,38205
 jeannette_bin,timed_endpoints,60319
 jeannette_bin,wire_length_um,342636
+jeannette_bin_eco,bench_cycles,14606
+jeannette_bin_eco,bench_sustained_rate,0.768
+jeannette_bin_eco,cell_area_um2,8196.48
+jeannette_bin_eco,core_area_um2,34072.1
+jeannette_bin_eco,die_area_um2,34890.6
+jeannette_bin_eco,excepted_endpoints,5110
+jeannette_bin_eco,exceptions,10
+jeannette_bin_eco,hold_slack_ns,0.007045
+jeannette_bin_eco,max_delays_ns,13
+jeannette_bin_eco,period_ns,1
+jeannette_bin_eco,power_mw,64.1111
+jeannette_bin_eco,setup_slack_ns,0.08663
+jeannette_bin_eco,synth_cells,38009
+jeannette_bin_eco,timed_endpoints,60341
+jeannette_bin_eco,wire_length_um,353682
