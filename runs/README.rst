@@ -107,3 +107,39 @@ taps and fill. Each run has a short record beside this file.
      - n/a
      - n/a
      - n/a
+   * - drain-pace-and-command-timing
+     - e972f07 (bench of the frozen RTL)
+     - RTL testbench and mutants, 30 of 30 and 20 of 20 caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - clock-insertion-derate
+     - 46ff6c7 (check), layout of signoff-final
+     - clock insertion and skew check, SS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - handoff-views
+     - 29b0cd7
+     - hand-off views of the frozen level
+     - +70.9 (estimate)
+     - not run
+     - +13.1 (FF, estimate)
+     - n/a
+     - n/a
+     - n/a
+   * - eco-layout
+     - 298a19a (bits dbd3298, patch 30d010f)
+     - ECO stage and whole ECO sign-off, SIGNOFF PASS
+     - +86.6
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 8196
