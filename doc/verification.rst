@@ -553,6 +553,31 @@ Open items
   first ``clk`` edge, before the synchronous reset has acted. The bench's
   own checks pass in that run.
 
+ECO level
+=========
+
+The late change is verified on the patched copy of the sources (``make
+eco-src``). Its bench is the frozen bench with the file
+``tb/trace_second_word.svh`` added by the patch, and all ten runs pass in
+sign-off at the ECO level (``make eco-bench``, also in CI). The second word's
+checks are given in the run record *Second trace word: patch and bench*:
+
+- at rest in every group, the bits that rest fixes and the split slot against
+  the model's count of split tiles;
+- while the split runs repeat with one group's second word traced, every
+  cycle: no unknown bit, the free count and entry 1 consistent, the slot flags
+  taken from slot 0 up and never more than the pass's splits;
+- at each flush drain caused only by a full pool, that group's split engine
+  idle in slot 7 with no slot free;
+- the switching cycle of up to 16 TRACE_SELECT writes, and the outcome of an
+  AXI reset and of a core reset with the second word selected.
+
+The monitor ``make eco-trace-monitor`` runs the same ten runs and compares
+every trace word with the group registers named in the bit list. It reaches
+inside the design, so it runs outside sign-off and CI. Six mutated patches
+were each caught by the bench in the split, overflow or workload run, as the
+run record lists.
+
 What is not checked
 ===================
 
@@ -573,3 +598,6 @@ What is not checked
 - INPUT_STALLS is not compared across a core reset with ``prim_valid``
   high, other than from a COUNTER_CLEAR on, because the cycles in which the counter itself leaves reset are not
   fixed at the port.
+- At the ECO level, most bits of the second word are checked at rest and by
+  rules, not cycle by cycle against a model, and its reset cases run once at
+  rest with one phase of the AXI reset.
