@@ -26,8 +26,10 @@ Checks
 ======
 
 The release run ``release-1.0`` (runs/) built both levels from a clean checkout with an empty
-build folder, by ``make signoff handoff handoff-view-check SIGNOFF_FLAGS="--release --record"``.
-It ran, at each level:
+build folder, by ``make signoff handoff handoff-view-check SIGNOFF_FLAGS=--release``. Sign-off
+refuses to record figures in a release run, so runs/signoff.csv was recorded in the runs before
+it (signoff-final and eco-layout), and the release run's record check compared its figures with
+that file. It ran, at each level:
 
 - the whole sign-off with ``--release``, which gave SIGNOFF PASS at both levels;
 - the project's own checks: floorplan (at the ECO level with the macros held to the frozen
