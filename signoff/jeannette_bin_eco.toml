@@ -13,6 +13,9 @@ gds = "build/eco/layout/final.gds"
 
 # FROZEN LAYOUT
 # The ECO starts from the signed-off final layout. Only its own cells and wires may differ.
+# Not kept: logic and netlist, which the patch changes by design; base_layers, since the ECO adds
+# cells and so is not a metal-only change; ports, whose shapes, edges and order pins and
+# pin_order already hold.
 [frozen]
 start = "build/layout/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
