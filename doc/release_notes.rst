@@ -62,4 +62,6 @@ Skipped or left open
 - The reset checks of the second word run once, at rest, with one phase of the AXI reset.
 - The typical corner's timing view is written but not compared with the block's own timing.
 - Hold at the fast corner has 7.0 ps of margin at both levels, and ``clk`` insertion 4.7 ps
-  against its 350 ps limit.
+  (frozen) and 4.5 ps (ECO) against its 350 ps limit, late-derated.
+- The ECO's own checks use the clock check's own extraction, which read 0.7 ps less insertion
+  in the release run than in the eco-layout run, with equal sign-off figures.

@@ -143,3 +143,12 @@ taps and fill. Each run has a short record beside this file.
      - 0
      - 0
      - 8196
+   * - release-1.0
+     - ba2aaa1
+     - both levels from a clean checkout, whole sign-off with ``--release``, SIGNOFF PASS at both
+     - +86.9 / +86.6
+     - 0
+     - +7.0 / +7.0
+     - 0
+     - 0
+     - 8174 / 8196

@@ -11,91 +11,120 @@ select. The block is flat in ASAP7 at 1.0 GHz with 16 SRAM macros.
 
 ![Layout: the SRAM band along the north edge, four group clusters, each group's registers below its cluster](doc/layout.png)
 
-## Status
+## Release 1.0
 
-The frozen design is signed off: `make signoff` gave `SIGNOFF PASS` (29 checks passed, the
-record check among them) on commit 82bc79f, whose RTL is the frozen RTL of commit 99774e3
-(whole run `signoff-final`, see runs/). The project's own checks below passed in the same run.
-The late ECO has not been started.
+Release 1.0 holds two levels of the same block, both signed off:
 
-**RTL freeze** is at commit 99774e3. HOLD_DEPTH is 12, the synthesized netlist has 38,205
-standard cells (13,772 flip-flops), and the outline is 228.312 by 152.820 um of die
-(226.152 by 150.660 um of core, 34,072 um2), sized for 54.05% utilization. From here on an RTL
-change needs a reason from a report, a review or a failing test.
+- **frozen**: the design signed off at RTL freeze (RTL of commit 99774e3, outline frozen by
+  commit ae919b7).
+- **ECO**: the late change, a second trace word selected by TRACE_SELECT.SPARE (split engine,
+  hold-queue occupancy and pool use of one group), built by a layout stage on the frozen final
+  database with outline, pins, pin order and macro placement unchanged. Its RTL and bench
+  changes are the patch `eco/trace_group.patch`, applied to a copy of the frozen sources.
+
+Both levels are signed off. The release run `release-1.0` built commit ba2aaa1 from a clean
+checkout with an empty build folder by `make signoff handoff handoff-view-check
+SIGNOFF_FLAGS=--release`, and gave `SIGNOFF PASS` for `jeannette_bin` (29 checks passed) and
+`jeannette_bin_eco` (30 passed); the own checks passed at both levels and the hand-off views of
+both were written. Sign-off records figures only in a run of its own, so runs/signoff.csv holds
+the figures of the whole runs `signoff-final` and `eco-layout`, which the release run matched.
+
+The release notes (doc/release_notes.rst) list what the release contains, how it was checked,
+and what was skipped or is left open.
 
 ## Targets
 
-Figures come from the whole sign-off run `signoff-final` unless the run column names
-another. Slacks are worst over both modes.
+Figures come from the release run `release-1.0` (runs/release-1.0.rst) unless the run column
+names another. Slacks are worst over both modes.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| clock | `clk` 1.0 GHz, `axi_clk` 2.0 ns | met | signoff-final |
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +86.9 ps | signoff-final |
-| hold, SS and FF, 8 ps uncertainty | >= 0 | +7.0 ps (FF) | signoff-final |
-| port budgets | 450 / 500 / 550 ps, AXI4-Lite 1.0 ns | in the SDC, sdc check passed | signoff-final |
-| scan shift mode at 100 MHz | timed | setup +4.5 ns, hold as func | signoff-final |
-| sustained rate, workload with splits | >= 0.75 primitives per cycle | 0.768 | signoff-final (bench) |
-| append latency without contention | <= 7 cycles | 7 | make check-latency |
-| outline | 3:2 at 54% | 226.152 x 150.660 um core, 54.05% | make check-floorplan |
-| signal layers | M1 to M7, M8 and M9 for power | M2 to M7 used | signoff-final (routing) |
-| SLVT share | <= 28% of cells | 5.3% | make check-vt |
-| `clk` insertion delay, SS | <= 350 ps | 329 ps | make check-clock |
-| `axi_clk` insertion delay, SS | <= 420 ps | 320 ps | make check-clock |
-| skew, SS | <= 80 ps | 30 ps `clk`, 16 ps `axi_clk` | make check-clock |
-| static IR drop per rail, SRAMs at 3 mW | <= 3% | 1.21% (estimate), 64.2 mW | signoff-final (ir, power) |
-| full scan | every register | 8 chains, 13,765 of 13,772 flops. The 7 outside are the reset synchronizers' flops with asynchronous reset (`u_core_reset` sync[1:0] and enable[1:0], `u_axi_reset` sync[1:0] and enable), because ASAP7 has no scan flop with a reset pin. Test mode sets and clears them through the reset ports instead | make check-scan |
-| size | about 50,000 cells, 16 SRAMs | 38,205 synthesized, 49,627 placed with taps, tree and repair | signoff-final (size, placement) |
+| target | specification | frozen | ECO | run |
+|---|---|---|---|---|
+| clock | `clk` 1.0 GHz, `axi_clk` 2.0 ns | met | met | release-1.0 |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +86.9 ps | +86.6 ps | release-1.0 |
+| hold, SS and FF, 8 ps uncertainty | >= 0 | +7.0 ps (FF) | +7.0 ps (FF) | release-1.0 |
+| port budgets | 450 / 500 / 550 ps, AXI4-Lite 1.0 ns | in the SDC, sdc check passed | same | release-1.0 |
+| sustained rate, workload with splits | >= 0.75 primitives per cycle | 0.768 | 0.768 | release-1.0 (bench) |
+| append latency without contention | <= 7 cycles | 7 | 7 | make check-latency |
+| outline (die) | 228.312 x 152.820 um, at most 34,891 um2 | 34,891 um2 | 34,891 um2 | release-1.0 (goals) |
+| utilization at freeze | 54% | 54.05% | same floorplan | make check-floorplan |
+| macro placement | as frozen at the ECO | 16 SRAMs | unchanged | make check-floorplan, frozen check |
+| signal layers | M1 to M7, M8 and M9 for power | M2 to M7 used | M2 to M7 used | release-1.0 (routing) |
+| SLVT share | <= 28% of cells | 5.3% | 5.2% | make check-vt |
+| `clk` insertion delay, SS, late-derated | <= 350 ps | 345.3 ps (328.9 plain) | 345.5 ps (329.1 plain) | make check-clock |
+| `axi_clk` insertion delay, SS, late-derated | <= 420 ps | 335.8 ps (319.8 plain) | 338.0 ps (321.9 plain) | make check-clock |
+| skew, SS | <= 80 ps | 29.6 ps `clk`, 15.7 ps `axi_clk` | 28.4 ps, 15.9 ps | make check-clock |
+| static IR drop per rail, SRAMs at 3 mW | <= 3% | 1.21% (estimate) | 1.21% (estimate) | release-1.0 (ir) |
+| power, workload | none | 64.2 mW (estimate) | 64.1 mW (estimate) | release-1.0 (power) |
+| full scan | every register | 8 chains, 13,765 of 13,772 flops | 8 chains, 13,766 of 13,773 flops | make check-scan |
+| size | about 50,000 cells, 16 SRAMs | 38,205 synthesized, 49,627 placed | 38,009 synthesized, 49,858 placed | release-1.0 (size, placement) |
+| ECO cells added / removed / resized | <= 300 / <= 9 / none | n/a | 240 / 9 / 0 | release-1.0 (frozen, goals) |
+| ECO nets rerouted | <= 500 | n/a | 412 | release-1.0 (frozen, goals) |
+| mutants caught | >= 85% of 30, >= 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | release-1.0 (mutants) |
+| RTL coverage, lines / branches | >= 90% | 99.8% / 99.8% | 99.8% / 99.8% | release-1.0 (coverage) |
+
+The seven flops outside the chains are the reset synchronizers' flops with asynchronous reset
+(`u_core_reset` sync[1:0] and enable[1:0], `u_axi_reset` sync[1:0] and enable), because ASAP7
+has no scan flop with a reset pin. Test mode sets and clears them through the reset ports. The
+ECO's register `trace_spare` is in chain 2, after `trace_group[0]`.
 
 Power and IR drop rest on the SRAM's typical-only Liberty view plus the specification's 0.2 mW
 per macro, so they are estimates. The planned 50,000 cells are not reached with HOLD_DEPTH at
-its maximum of 12; the specification's section on size and rate explains the correction.
+its maximum of 12; the specification's section on size and rate explains the correction. The
+ECO level is synthesized from the patched RTL, which gives 196 fewer cells than the frozen
+synthesis; its layout is the frozen one with the ECO's cells added.
 
 ## Build and test
 
 Required tools: the `signoff` command (the project's sign-off), the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD,
-Yosys, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
-Rumur (Debian package `rumur`) runs the protocol models.
+Yosys, Verilator, KLayout, GNU patch and the ASAP7 platform of OpenROAD-flow-scripts at
+`$FLOW_HOME`. Rumur (Debian package `rumur`) runs the protocol models.
 
 Test command (what CI runs through `.ci/run`):
 
     make ci
 
 It checks the bench cases against their generator, runs `signoff run --only
-lock,design,bench,coverage,mutants`, synthesizes, places with the floorplan, placement, legality,
-supply and constraint checks, runs the floorplan and threshold-voltage checks, proves the placed
-netlist equal to the RTL and runs `signoff run --early` on the placed DEF. It takes about 11
-minutes on this machine.
+lock,design,bench,coverage,mutants` on the frozen level, applies the ECO patch and runs `signoff
+run --only lock,design,bench` on the ECO level, synthesizes, places with the floorplan,
+placement, legality, supply and constraint checks, runs the floorplan and threshold-voltage
+checks, proves the placed netlist equal to the RTL and runs `signoff run --early` on the placed
+DEF.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds synthesis and layout to GDS, runs the own checks and the whole sign-off |
-| `make synth`, `place`, `cts`, `grt`, `route`, `final`, `gds` | one stage each, rerun when an input's content changes |
-| `make check-floorplan check-clock check-scan check-xreset check-latency check-vt` | the project's own checks |
+| `make signoff` | rebuilds both levels to GDS, runs the own checks on each and the whole sign-off of each (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `SIGNOFF_FLAGS=--release` is a release run, which compares with it) |
+| `make synth`, `place`, `cts`, `grt`, `route`, `final`, `gds` | one stage of the frozen level each, rerun when an input's content changes |
+| `make eco`, `eco-pictures` | the patched copy, its synthesis, the ECO layout stage and GDS; the ECO's pictures |
+| `make eco-bench`, `eco-trace-monitor` | the ECO level's bench in sign-off, and the bench with the monitor that compares every trace word with its registers |
+| `make trace-bits` | the choice of the second trace word's bits (writes `eco/trace_bits.txt`) |
+| `make check-floorplan check-clock check-scan check-xreset check-latency check-vt` | the project's own checks on the frozen level (`make eco-checks` for the ECO level) |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC of both modes and the pin order, in build/handoff |
+| `make handoff` | both levels' hand-off views in build/handoff/frozen and build/handoff/eco |
 | `make doc-picture` | the layout picture in doc/ |
 
 `build/` may be a link to a folder outside the checkout; CI makes a plain folder.
 
 ## Documents
 
-- doc/spec.rst: the specification, with floorplan, clocking, sizes and margins
-- doc/interface.rst: ports, registers, records and the outcome of colliding requests
-- doc/integration.rst: notes for chip integration
+- doc/spec.rst: the specification, with floorplan, clocking, sizes, margins and the late change
+- doc/interface.rst: ports, registers, records, both trace words and the outcome of colliding requests
+- doc/integration.rst: notes for chip integration, with the hand-off files of both levels
 - doc/verification.rst: the reference model, the testbench runs and the sustained workload
 - doc/protocol_models.rst: the Murphi models of the split and hold-queue rules
 - doc/design_review.rst: the review findings, their fixes and the runs that cover them
+- doc/release_notes.rst: the release notes
 - runs/: the run table and a record of each run that decided something
 
 ## Open items
 
-- The clock insertion check times the tree without the OCV derates; `clk` has 21 ps in hand
-  against 350 ps.
-- Hold at the fast corner has 7.0 ps of margin.
-- Two mutants survive (29 of 30 and 19 of 20 caught, against bars of 26 and 14). One moves the
-  clk cycle in which the core takes an AXI command and the other adds a gap between tiles in
-  the drain; the specification fixes neither, and the verification notes give the reasons.
+- Hold at the fast corner has 7.0 ps of margin at both levels (SRAM write data into
+  `u_group1.u_pool1`), and `clk` insertion has 4.5 ps in hand against 350 ps, late-derated, at
+  the ECO level.
+- The second trace word restores 4.2% of the untraced candidate state over 9 cycles; the tile
+  tables and sub-bin counts are almost never restored (run trace-selection).
+- The GDS holds the SRAMs as empty cells, since the kit has no layout for them; the chip's merge
+  must fill them.
+- One early tools/ commit message (e1c5d7d) names the synthesis tool; history was not rewritten.
