@@ -601,3 +601,8 @@ What is not checked
 - At the ECO level, most bits of the second word are checked at rest and by
   rules, not cycle by cycle against a model, and its reset cases run once at
   rest with one phase of the AXI reset.
+- The frozen bench does not check the trace enable's control mask: with
+  ``trace_enable`` loaded without it, test=resets still passes, and only the
+  ECO bench's workload run fails.
+- The four-state reset check writes TRACE_SELECT with SPARE set but does not
+  watch ``trace_data``, so it cannot fail on the second word.
