@@ -89,7 +89,7 @@ lock,design,bench,coverage,mutants` on the frozen level, applies the ECO patch a
 run --only lock,design,bench` on the ECO level, synthesizes, places with the floorplan,
 placement, legality, supply and constraint checks, runs the floorplan and threshold-voltage
 checks, proves the placed netlist equal to the RTL and runs `signoff run --early` on the placed
-DEF.
+DEF. It took 12.6 minutes on this machine from a fresh clone.
 
 Other targets:
 
