@@ -118,6 +118,65 @@ eco-checks: eco
 signoff-eco: eco-checks
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
+# SPEED GRADE 1.2 GHZ
+# The released function (the ECO level's patched copy) at a 0.833 ns clock in the frozen
+# footprint. It has its own constraints, flow settings and build folder; the released levels'
+# scripts and settings are left as they are.
+GRADE = 1200mhz
+GRADE_DIR = build/$(GRADE)
+GRADE_CONFIG = signoff/$(TOP)_$(GRADE).toml
+GRADE_DESIGN = $(GRADE_DIR)/design.json
+GRADE_LAYOUT_DIR = $(GRADE_DIR)/layout
+GRADE_SDC = constraints/$(TOP)_$(GRADE).flow.sdc
+GRADE_LEVEL = SYNTH_DIR=$(GRADE_DIR)/synth STAMP_DIR=$(GRADE_DIR)/stamps CHECKS_DIR=$(GRADE_DIR)/checks \
+  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=$(GRADE_SDC) FLOW_SDC=$(GRADE_SDC) LEVEL_CONFIG=flow/config_$(GRADE).mk \
+  DESIGN_NETLIST=$(GRADE_DIR)/synth/$(TOP).synth.v LAYOUT_DIR=$(GRADE_LAYOUT_DIR) \
+  SCAN_NETLIST=$(GRADE_LAYOUT_DIR)/final.v SCAN_CHAIN_FILE=$(GRADE_LAYOUT_DIR)/scan_chains.txt \
+  VT_NETLIST=$(GRADE_LAYOUT_DIR)/final.v
+
+# The grade's design description is the ECO level's, with the clock at the grade's period, so
+# that the bench runs at it, and with the grade's flow settings and constraints.
+.PHONY: grade-src
+grade-src: eco-src
+	mkdir -p $(GRADE_DIR)
+	python3 -c 'import json, sys; \
+	  design = json.load(open(sys.argv[1])); \
+	  design["clocks"] = [{"port": "clk", "period_ns": 0.833, "target_ns": 0.833}]; \
+	  design["flow"] = {"config": "flow/config_$(GRADE).mk", "sdc": ["constraints/$(TOP)_$(GRADE).func.sdc"]}; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_DESIGN) $(GRADE_DESIGN)
+
+.PHONY: grade-synth grade-place grade grade-stage grade-bench grade-ci grade-checks signoff-grade
+grade-synth: grade-src
+	$(MAKE) synth $(GRADE_LEVEL)
+
+# The grade's floorplan takes its pins from the frozen final layout, which is built first.
+grade-place: grade-synth final
+	$(MAKE) place $(GRADE_LEVEL)
+
+grade: grade-synth final
+	$(MAKE) gds $(GRADE_LEVEL)
+
+# One stage of the grade and those before it, while working: make grade-stage STAGE=cts
+grade-stage: grade-synth final
+	$(MAKE) $(STAGE) $(GRADE_LEVEL)
+
+grade-bench: grade-src
+	signoff run $(GRADE_CONFIG) --only design,bench --out build/signoff/grade-bench
+
+grade-ci: grade-src
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/grade-ci
+
+# The floorplan check reads the grade's placement against its own floorplan, and its SRAMs
+# against the frozen final layout, which fixes their places and orientations.
+grade-checks: grade
+	$(MAKE) check-vt check-scan check-xreset check-latency $(GRADE_LEVEL)
+	python3 scripts/check_floorplan.py --floorplan $(GRADE_LAYOUT_DIR)/floorplan.def \
+	  --placed $(GRADE_LAYOUT_DIR)/place.def --frozen $(LAYOUT_DIR)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	CLOCK_DB=$(GRADE_LAYOUT_DIR)/route.odb FLOW_SDC=$(GRADE_SDC) $(PNR) -exit scripts/check_clock.tcl
+
+signoff-grade: grade-checks
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS)
+
 # CI
 CI_CHECKS = lock,design,bench,coverage,mutants
 

@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/jeannette_bin.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/jeannette_bin.shift.sdc"]
-
 # MACROS
 [[macro]]
 name = "fakeram_256x64"

@@ -1,6 +1,7 @@
 include = [
   "signoff/jeannette_bin.limits.toml",
   "signoff/jeannette_bin.bumps.toml",
+  "signoff/jeannette_bin.modes.toml",
   "signoff/jeannette_bin.common.toml",
 ]
 design = "build/eco/src/design.json"
