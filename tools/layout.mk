@@ -1,12 +1,19 @@
 include flow/config.mk
 
+# A level of its own (the speed grade) adds a configuration that overrides settings of the flow,
+# and may put a script of its own in place of a stage's script (STAGE_SCRIPT_<stage>).
+ifdef LEVEL_CONFIG
+include $(LEVEL_CONFIG)
+endif
+stage_script = $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl)
+
 PNR = laypnr
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 export HOOK_DIR = tools/hooks
 
-FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/libraries.tcl flow/parasitics.tcl flow/macros.tcl \
-  flow/taps.tcl flow/grid.tcl flow/pins.tcl flow/scan_swap.tcl flow/config.mk
-PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/legality.tcl
+FLOORPLAN_SCRIPTS = $(call stage_script,floorplan) $(STAGE_INPUTS_floorplan) flow/libraries.tcl flow/parasitics.tcl flow/macros.tcl \
+  flow/taps.tcl flow/grid.tcl flow/pins.tcl flow/scan_swap.tcl flow/config.mk $(LEVEL_CONFIG)
+PLACE_SCRIPTS = $(call stage_script,place) flow/scan_stitch.tcl flow/legality.tcl $(STAGE_INPUTS_place)
 
 # The timer only warns when a constraint names an object, clock or list that matches nothing.
 # Each stage fails on those warnings in its log, so the SDC is read strictly.
@@ -15,7 +22,7 @@ SDC_UNMATCHED = STA-(0138|0349|0351|0354|0361|0363|0366|0471|3399)
 define run_stage
 	@mkdir -p $(LAYOUT_DIR)
 	@echo "layout: $(1)"
-	@$(PNR_RUN) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }
+	@$(PNR_RUN) $(call stage_script,$(1)) > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }
 	@! grep -E '\[WARNING $(SDC_UNMATCHED)\]' $(LAYOUT_DIR)/$(1).log || \
 	  { echo "layout: $(1) read constraints that match nothing"; exit 1; }
 endef
@@ -24,10 +31,10 @@ endef
 # unchanged flow leaves a built layout as it is.
 $(eval $(call content_stamp,floorplan,$(FLOW_SDC) $(FLOORPLAN_SCRIPTS)))
 $(eval $(call content_stamp,place,$(PLACE_SCRIPTS)))
-$(eval $(call content_stamp,cts,flow/cts.tcl $(HOOK_DIR)/cts_options.tcl))
-$(eval $(call content_stamp,grt,flow/grt.tcl))
-$(eval $(call content_stamp,route,flow/route.tcl $(HOOK_DIR)/route_repair.tcl))
-$(eval $(call content_stamp,final,flow/final.tcl))
+$(eval $(call content_stamp,cts,$(call stage_script,cts) $(HOOK_DIR)/cts_options.tcl $(STAGE_INPUTS_cts)))
+$(eval $(call content_stamp,grt,$(call stage_script,grt) $(STAGE_INPUTS_grt)))
+$(eval $(call content_stamp,route,$(call stage_script,route) $(HOOK_DIR)/route_repair.tcl $(STAGE_INPUTS_route)))
+$(eval $(call content_stamp,final,$(call stage_script,final) $(STAGE_INPUTS_final)))
 $(eval $(call content_stamp,gds,flow/gds.py))
 
 $(LAYOUT_DIR)/floorplan.odb: $(DESIGN_NETLIST) $(call stamp,floorplan)
