@@ -54,8 +54,11 @@ Skipped or left open
 - Equivalence of the ECO netlist is proved by sign-off's equiv and rtl checks against the
   patched synthesis and RTL; the project's own equivalence proof (``make equiv``) runs on the
   frozen level only.
-- Coverage and mutants of the ECO level are those of sign-off's draw on the patched RTL; the
-  patch's own mutations were tested by hand (run eco-trace-word).
+- Coverage and mutants of the ECO level are those of sign-off's draw on the patched RTL. Six
+  mutations of the patch itself were each built with the patched bench and run with the
+  simulator on the split, overflow and workload runs, in a scratch folder and with no committed
+  script (run eco-trace-word, section Mutated patches). Five failed every run; the trace enable
+  loaded without the control mask failed only the workload run.
 - The bench checks most bits of the second word at rest and by rules, not cycle by cycle
   against a model. The monitor ``make eco-trace-monitor``, which compares every trace word with
   the group's registers, runs outside sign-off and CI.
