@@ -1054,3 +1054,192 @@ slack, and the shortest keeps 55 ps of hold at the fast corner. The worst new
 path is not a trace path but the core reset, which reaches the decode through
 the reset buffers beside the register file and keeps 82 ps. The sign-off
 figures of the ECO are in the run record *ECO layout* in runs/.
+
+Speed grade 1.2 GHz
+===================
+
+The block has a second speed grade: the released function at 1.2 GHz, in the
+same footprint, so that the chip can place either grade in the same spot. It
+is a sign-off level of its own, ``jeannette_bin_1200mhz``, beside the frozen
+level and the ECO level, which stay buildable and signed off as they are.
+
+What changes and what does not
+------------------------------
+
+- Function: the frozen RTL with the late change's patch, HOLD_DEPTH 12, from
+  the same patched copy as the ECO level. The RTL does not change. A path that
+  the implementation cannot close is recorded with its cause and the RTL
+  change that would close it, which would be a change of its own.
+- Clocks: ``clk`` at 833 ps; ``axi_clk`` and the forwarded ``s_axi_aclk`` at
+  1,666 ps, divided by two inside the block as before. Scan shift stays at
+  10 ns with the released constraints.
+- Port budgets on ``clk`` keep their values in picoseconds, so the block's
+  own share of each of those port paths shrinks by the full 167 ps. The test
+  ports keep half the period outside and lose 83.5 ps, and the register
+  interface loses 334 ps of the divided period. Uncertainty (30 ps setup, 8 ps
+  hold) and the 5% OCV derates are as released; the SRAM's typical-only view
+  keeps its 10% derate. No timing exception is added.
+- Footprint: the frozen die of 228.312 by 152.820 um, the frozen pin
+  positions and pin order, and the frozen SRAM placement and orientation.
+  The grade is laid out anew: its floorplan is the released one, and the
+  floorplan stage then puts every signal pin where the frozen final layout
+  has it, since the pin placer follows the netlist. Sign-off's frozen check
+  compares pins, pin order and outline with the frozen final layout, the
+  floorplan check holds the SRAMs to the frozen placement, and the hand-off
+  compares the grade's LEF size and pins with the frozen level's.
+- Implementation: synthesis against 833 ps, the threshold-voltage mix, sizing,
+  placement of the critical registers and the clock tree. The grade's settings
+  are in its own flow configuration and build folder (``build/1200mhz``).
+
+Budgets at 0.833 ns
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Item
+     - Budget
+     - Basis
+   * - period
+     - 833 ps
+     - SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 30 ps, hold 8 ps
+   * - logic per stage
+     - about 560 ps
+     - 833 - 30 uncertainty - 80 skew - about 100 clock-to-output and
+       setup - about 60 derate, between distant registers
+   * - primitive ports
+     - 353 ps inside
+     - 833 - 450 outside - 30
+   * - list ports
+     - 303 ps inside
+     - 833 - 500 outside - 30
+   * - trace and flush ports
+     - 253 ps inside
+     - 833 - 550 outside - 30
+   * - AXI4-Lite ports
+     - 636 ps inside
+     - 1,666 - 1,000 outside - 30, against ``s_axi_aclk``
+   * - test ports
+     - 386.5 ps inside
+     - 833 - 416.5 outside - 30, each way
+   * - reset ports
+     - 833 ps, 1,666 ps
+     - one period of the clock that each resets, as released
+   * - SRAM read
+     - about 370 ps
+     - clock to data, setup, uncertainty and skew, of 833 ps
+   * - SRAM inputs
+     - 50 ps setup and hold
+     - register beside the macro and hold buffers in the channel, as released
+   * - count update, drain read return
+     - one stage, about 560 ps
+     - they cross a group or the die and stay one stage, since the RTL does
+       not change
+   * - clock insertion
+     - 350 ps, 420 ps
+     - ``clk``, ``axi_clk``, late-derated, skew within 80 ps
+   * - SLVT
+     - at most 28% of cells
+     - counted on the final netlist without taps and fill, about 14,000
+       cells if the grade grows from synthesis as release 1.0 did (38,205
+       to 49,627)
+   * - signal routing
+     - M1 to M7
+     - M8 and M9 carry supply only
+   * - sustained rate, append latency
+     - at least 0.75 primitives per cycle, at most 7 cycles
+     - unchanged with the RTL; the bench runs at 0.833 ns
+   * - static IR drop
+     - 3% per rail
+     - SRAMs at 3.6 mW each: 3 mW at 1.0 GHz scaled with the clock, the
+       view's 3.36 mW at 1.2 GHz and 0.24 mW added by the limits
+
+At 1.0 GHz the worst setup slack of each group at SS was: ``clk`` core
++86.9 ps (hold-queue read pointer into the stage slot), primitive input
++108.7 ps (``prim_valid`` into ``u_input.ready``), list input +110.4 ps,
+list output +162.8 ps, trace and flush +133.4 ps, register interface +606 ps
+(run signoff-final). Taking 167 ps off the period gives about -80, -58, -57,
+-4 and -34 ps, so every ``clk`` group needs work, with every endpoint that
+had less than 167 ps. The register interface loses the 334 ps of the divided
+period: its share falls from 970 to 636 ps and its slack to about +272 ps. A
+path between ``clk`` and ``axi_clk`` loses 167 ps.
+
+Synthesis against 833 ps (``make grade-synth``) gives 37,944 cells, 13,773 of
+them flip-flops, with 4.8% SLVT and 5.1% LVT cells. Its layout estimate misses
+the clock by 11 ps on the trace output path. Its own timing of the netlist
+before buffering has the pool allocator's free-slot search of groups 2 and 3
+worst (-218 ps, a fanout of 47), and 15 of its 20 worst endpoints are enables
+of clock gates fed from ``prim_valid`` (run grade-closure).
+
+Closure plan
+------------
+
+- Port paths. The budgets count from the mean clock arrival at the
+  registers, and sign-off holds the port registers near it, within 5% of the
+  period (41.7 ps) or 30 ps, against 11 ps measured at release 1.0. Port
+  registers therefore get no useful skew. A later capture of
+  ``u_input.ready`` would leave that band and take the same time from
+  ``prim_ready``'s share, and an output miss cannot be helped by a later
+  capture at all. Port misses are closed with cells and placement. The port
+  registers sit at their edge, and their paths take the fastest cells first.
+- Clock gates on port paths. The enables of the gates behind ``prim_valid``
+  are port endpoints too. A gate is clocked ahead of its branch by about
+  45 ps and needs a longer setup than a flop, so about 215 ps of the 353 ps
+  are left from the pin to its enable. These gates stay with the input unit
+  at the west edge, and the ``prim_valid`` fan-out is buffered and sped up
+  first. If they cannot close, synthesis can leave those registers ungated,
+  which changes the netlist but not the RTL.
+- Trace and flush. These 33 outputs keep 253 ps for a flop, an output buffer
+  and the wire to the pin, the least of any port group. The trace registers
+  and ``u_drain.flush_req`` sit beside their south-edge pins and take the
+  fastest flop and output buffer.
+- Input hold. The thinnest port holds of release 1.0 at FF were
+  ``prim_data[92]`` into the skid register (+12.5 ps) and ``list_ready``
+  into the drain (+20.2 ps). Faster cells are used only after a setup-critical
+  cone leaves the shared input net, and the ``prim_data`` paths into the skid
+  register, which meet setup, are left as they are.
+- Threshold voltage. SLVT is the main lever, and only cells on paths that
+  miss are swapped, so that leakage stays down and hold at FF does not get
+  worse everywhere. Synthesis chooses the first mix, and repair at placement,
+  after the tree and on global routes swaps further cells on failing paths
+  only. The clock tree stays on LVT buffers and gates, as released.
+- Sizing and placement. Repair sizes and buffers the failing paths, the
+  free-slot search among them. The hold-queue read and stage logic stay
+  beside their group, as placement puts them.
+- Clock tree. The released tree settings stay. Insertion is judged
+  late-derated, so the latest sink must stay within 350 / 1.05 = 333.3 ps
+  without derates, and release 1.0 left 4.7 ps at 345.3 ps. The grade's tree
+  is built on a new placement, so the clock check runs on the grade's
+  database after the tree, before anything relies on it. Useful skew is
+  limited to delaying a capture at the earliest sinks (299.3 ps at release,
+  so about 34 ps of room at most), never at a port register, and each delayed
+  register loses the same time in hold. The core group's 80 ps are therefore
+  planned from cells and sizing. If insertion misses, SLVT clock buffers
+  (counted in the SLVT share) come first and a hand-placed trunk second.
+- Scan enable. The flow's constraints leave ``scan_en`` free, as released,
+  so that shift paths get hold repair, and time it with 416.5 ps outside.
+  The enable must then reach every flop in 386.5 ps, which sign-off never
+  asks, since functional mode holds it at 0 and shift runs at 10 ns. No
+  exception is added for it, and the buffers that it costs are counted in
+  the grade's utilization.
+- Hold. Hold does not scale with the period, but faster cells shorten every
+  path. Every repair loads both corners and repairs hold at SS and FF after
+  setup, with the released margins of 15 ps after the tree and on global
+  routes and 5 ps on extracted wires, within the utilization of the frozen
+  die. The placement stage repairs setup only. Release 1.0 had 7.0 ps of
+  hold margin into SRAM write data, and the grade's record gives the worst
+  input hold at FF for each interface.
+- Routing. Ideas are judged at placement or on global routes. The grade is
+  routed only with no overflow and timing nearly met, and the last misses
+  are repaired on the routed database as a stage of its own.
+
+Power and IR drop (estimates)
+-----------------------------
+
+Dynamic power rises with the clock: 64.2 mW at 1.0 GHz (run signoff-final)
+gives about 77 mW at 1.2 GHz, plus the leakage of the added SLVT cells. The
+SRAMs take 16 x 3.6 mW = 57.6 mW of it. There is no power limit. Static IR
+drop scales with the current, so the 1.21% of release 1.0 becomes about
+1.5%, against the 3% limit. Both figures rest on the SRAM's typical-only
+view and are estimates.
