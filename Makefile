@@ -80,6 +80,7 @@ early: place
 signoff: gds check-vt check-floorplan check-clock check-scan check-xreset check-latency
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-eco
+	$(MAKE) signoff-grade
 
 # ECO LEVEL
 # The late change is a patch applied to a copy of the frozen sources and a layout stage on the

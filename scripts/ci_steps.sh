@@ -26,6 +26,7 @@ step() {
 step cases python3 tests/cases/generate.py --check
 step signoff make ci-signoff
 step eco-signoff make eco-ci
+step grade-signoff make grade-ci
 
 # FLOW THROUGH PLACEMENT
 step synth make synth
