@@ -73,15 +73,19 @@ check-placed:
 
 # HAND-OFF
 # Each level is written from its own layout folder into build/handoff/LEVEL: the frozen design
-# from the main layout, the ECO from its own. Both take the same constraints.
+# from the main layout, the ECO and the speed grade from their own. The released levels take the
+# same constraints; the speed grade takes its own functional constraints.
 HANDOFF_LEVEL ?= frozen
 HANDOFF_LAYOUT_frozen = $(LAYOUT_DIR)
 HANDOFF_LAYOUT_eco = build/eco/layout
+HANDOFF_LAYOUT_1200mhz = build/1200mhz/layout
 HANDOFF_LAYOUT = $(HANDOFF_LAYOUT_$(HANDOFF_LEVEL))
 HANDOFF_ROOT = build/handoff
 HANDOFF_OUT = $(HANDOFF_ROOT)/$(HANDOFF_LEVEL)
 HANDOFF_WORK = $(HANDOFF_OUT)/work
 HANDOFF_BUMPS = signoff/$(DESIGN_NAME).bumps.toml
+HANDOFF_SDC_func_1200mhz = constraints/$(DESIGN_NAME)_1200mhz.func.sdc
+handoff_source_sdc = $(or $(HANDOFF_SDC_$(1)_$(HANDOFF_LEVEL)),constraints/$(DESIGN_NAME).$(1).sdc)
 
 # The hand-off SDC takes the slow corner's reference register, so slack there must be equal.
 # At the fast corner the project's constraints pick another register near the mean, whose
@@ -99,7 +103,7 @@ endef
 # A standalone SDC for each mode, with the budgets' reference register written out.
 define handoff_constraints
 	$(call handoff_session,sdc_$(1),HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_WORK=$(HANDOFF_WORK) \
-	  HANDOFF_MODE=$(1) HANDOFF_SOURCE_SDC=constraints/$(DESIGN_NAME).$(1).sdc \
+	  HANDOFF_MODE=$(1) HANDOFF_SOURCE_SDC=$(call handoff_source_sdc,$(1)) \
 	  HANDOFF_SDC=$(HANDOFF_OUT)/$(DESIGN_NAME).$(1).sdc,flow/handoff_sdc.tcl)
 endef
 
@@ -111,7 +115,7 @@ define handoff_port_slack
 endef
 
 define handoff_compare
-	$(call handoff_port_slack,$(1),$(2),project,$(3),constraints/$(DESIGN_NAME).$(1).sdc)
+	$(call handoff_port_slack,$(1),$(2),project,$(3),$(call handoff_source_sdc,$(1)))
 	$(call handoff_port_slack,$(1),$(2),handoff,$(3),$(HANDOFF_OUT)/$(DESIGN_NAME).$(1).sdc)
 	@echo "hand-off $(HANDOFF_LEVEL): port slack of $(1) at $(2), project against hand-off constraints"
 	@python3 scripts/compare_port_slack.py $(HANDOFF_WORK)/slack_$(1)_$(2)_project.txt \
@@ -128,9 +132,10 @@ define handoff_corner
 	  HANDOFF_BUMPS=$(HANDOFF_BUMPS),flow/handoff.tcl)
 endef
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-level
+.PHONY: handoff handoff-frozen handoff-eco handoff-1200mhz handoff-level
 handoff: handoff-frozen
 	@$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=eco
+	@$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=1200mhz
 
 handoff-frozen:
 	@$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=frozen
@@ -138,8 +143,11 @@ handoff-frozen:
 handoff-eco:
 	@$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=eco
 
+handoff-1200mhz:
+	@$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=1200mhz
+
 handoff-level: $(HANDOFF_LAYOUT)/final.gds
-	@test -n "$(HANDOFF_LAYOUT)" || { echo "hand-off: HANDOFF_LEVEL must be frozen or eco"; exit 1; }
+	@test -n "$(HANDOFF_LAYOUT)" || { echo "hand-off: HANDOFF_LEVEL must be frozen, eco or 1200mhz"; exit 1; }
 	@test -f $(HANDOFF_LAYOUT)/final.odb -a -f $(HANDOFF_LAYOUT)/final.v || \
 	  { echo "hand-off $(HANDOFF_LEVEL): $(HANDOFF_LAYOUT) holds no final database and netlist"; exit 1; }
 	@rm -rf $(HANDOFF_OUT)
