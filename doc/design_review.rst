@@ -396,6 +396,151 @@ scan through it. Findings 27 to 38 are its own, in its order.
        level, with ``trace_spare`` after ``trace_group[0]``.
      - make check-scan and make check-floorplan on the ECO level
 
+Review of the speed grade
+=========================
+
+The 1.2 GHz speed grade was reviewed twice. Rows 39 to 43 carry findings 13
+to 17 of the plan's review of the grade. Rows 44 to 54 come from a review of
+the specification's section Speed grade 1.2 GHz by one reviewer, before the
+grade's first layout, which had the requirements, the plan, the grade's
+limits and the section, and hunted faults against the budgets and limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 39
+     - Plan finding 13. ``prim_valid`` into ``u_input.ready`` misses by about
+       58 ps at 0.833 ns, and delaying that register's clock would take it
+       outside sign-off's band around the mean arrival and take the time from
+       ``prim_ready``.
+     - moderate
+     - Port registers get no useful skew. Port misses are closed with cells and
+       placement, and the tree settings are the released ones.
+     - grade sign-off (clocks, slack), run grade-closure
+   * - 40
+     - Plan finding 14. The limits give only the die area, so a turned die,
+       another outline of the same area or moved pins would pass.
+     - moderate
+     - The grade's [frozen] table keeps pins, pin order and outline of the
+       frozen final DEF. Its floorplan stage puts every pin where the frozen
+       layout has it, the floorplan check holds the SRAMs to the frozen
+       placement, and the hand-off compares the grade's LEF size and pins with
+       the frozen level's.
+     - grade sign-off (frozen), make grade-checks (floorplan), make
+       handoff-1200mhz
+   * - 41
+     - Plan finding 15. The register interface's projection took 167 ps off its
+       slack, but the divided period loses 334 ps.
+     - low
+     - The specification gives the 636 ps share and about +272 ps of slack.
+     - grade sign-off (slack, per interface in the record)
+   * - 42
+     - Plan finding 16. With 0.2 mW added, each SRAM was taken at 3.56 mW
+       rather than the 3 mW scaled to 1.2 GHz.
+     - low
+     - The grade's limits add 0.24 mW to the view's 3.36 mW, so each SRAM is
+       taken at 3.6 mW.
+     - grade sign-off (power, ir)
+   * - 43
+     - Plan finding 17. An SRAM read path that misses at 0.833 ns was to be
+       called a limit of the macro, although it needs about 370 ps of 833.
+     - low
+     - Such a miss is closed like any other, and the specification's budget
+       table gives the 370 ps.
+     - grade sign-off (slack, with the worst SRAM read path in the record)
+   * - 44
+     - Useful skew has little room under the insertion limit. The latest sink
+       must stay within 333.3 ps without derates, release 1.0 left 4.7 ps, and
+       the grade's tree is built on a new placement.
+     - moderate
+     - The core group is planned from cells and sizing, useful skew only at the
+       earliest sinks, and the clock check runs on the grade's database after
+       the tree. SLVT clock buffers and then a hand-placed trunk are the
+       fallbacks.
+     - make grade-checks (clock), grade sign-off (clocks), run grade-closure
+   * - 45
+     - The enables of the clock gates behind ``prim_valid`` are port endpoints,
+       clocked early and with a long setup, and the port plan named only port
+       registers.
+     - moderate
+     - The gates are listed with the port endpoints, placed with the input unit
+       and fed by the sped-up ``prim_valid`` fan-out. Leaving those registers
+       ungated in synthesis is the fallback.
+     - run grade-closure (port paths at placement and after the tree)
+   * - 46
+     - Faster cells on input paths shorten the thinnest port holds at FF
+       (``prim_data[92]`` +12.5 ps, ``list_ready`` +20.2 ps at release 1.0).
+     - moderate
+     - Fast cells only after a setup-critical cone leaves the shared input net,
+       and hold repaired at both corners after every repair. The record gives
+       the worst input hold at FF.
+     - grade sign-off (slack at FF), run grade-closure
+   * - 47
+     - The hand-off guard of the footprint did not exist for the grade, and the
+       hand-off would have written the 1.0 GHz constraints for it.
+     - moderate
+     - ``make handoff`` has a level ``1200mhz`` that takes the grade's layout
+       and functional constraints and compares its LEF size and pins with the
+       frozen level's.
+     - make handoff-1200mhz
+   * - 48
+     - Trace and flush is the tightest port group (253 ps inside), and
+       ``u_drain.flush_req`` belongs to the drain at the east edge while its
+       pin is on the south edge.
+     - low
+     - The plan names the 33 registers, to sit beside their pins with the
+       fastest flop and output buffer.
+     - grade sign-off (slack per interface), run grade-closure
+   * - 49
+     - The SLVT room was counted on the synthesized cells, while the check
+       counts the final netlist.
+     - low
+     - The specification counts the 28% on the final netlist without taps and
+       fill.
+     - make grade-checks (threshold voltage)
+   * - 50
+     - The budget table left out the sustained rate, append latency, routing
+       layers, SRAM inputs, the one-stage paths and the test ports' share
+       inside the block, and the 167 ps loss does not hold for the test ports
+       and the register interface.
+     - low
+     - The rows are added, and the sentence is narrowed to the ports on ``clk``
+       with budgets in picoseconds.
+     - specification, section Speed grade 1.2 GHz
+   * - 51
+     - The flow times ``scan_en`` at 0.833 ns with 416.5 ps outside, which
+       sign-off never asks, and its buffers take room in the frozen die.
+     - low
+     - No exception is added, since the grade keeps the released constraints'
+       exceptions. The tree's cost is counted in the grade's utilization.
+     - run grade-closure (utilization)
+   * - 52
+     - The hold-repair sentence said that placement repairs hold and that
+       repair runs at FF only.
+     - minor
+     - The specification says where each margin applies and that both corners
+       are repaired.
+     - specification, section Speed grade 1.2 GHz
+   * - 53
+     - The port-register band was given without its figure at 0.833 ns.
+     - minor
+     - 5% of the period is 41.7 ps, or 30 ps, and the record gives the measured
+       spread.
+     - grade sign-off (clocks)
+   * - 54
+     - The grade's synthesis had no run record, and its worst register paths
+       are the free-slot search, not the hold-queue read.
+     - minor
+     - The synthesis figures and paths are in the grade's closure record, and
+       the sizing plan names the free-slot search.
+     - run grade-closure
+
 Credit rule of finding 18
 =========================
 

@@ -7,3 +7,8 @@
 export FOOTPRINT_DEF = build/layout/final.def
 STAGE_SCRIPT_floorplan = flow/floorplan_footprint.tcl
 STAGE_INPUTS_floorplan = flow/floorplan.tcl $(FOOTPRINT_DEF)
+
+# ROUTING
+# The route stage puts back the buffer of any input port that repair has taken off.
+STAGE_SCRIPT_route = flow/route_ports.tcl
+STAGE_INPUTS_route = flow/route.tcl
