@@ -117,9 +117,10 @@ Hand-off
 ========
 
 ``make handoff`` writes the views of each level from its own routed database:
-``build/handoff/frozen/`` from the signed-off layout and ``build/handoff/eco/``
-from the ECO's. ``make handoff-frozen`` and ``make handoff-eco`` build one
-level each. Both levels carry the same file names.
+``build/handoff/frozen/`` from the signed-off layout, ``build/handoff/eco/``
+from the ECO's and ``build/handoff/1200mhz/`` from the speed grade's.
+``make handoff-frozen``, ``make handoff-eco`` and ``make handoff-1200mhz``
+build one level each. Every level carries the same file names.
 
 .. list-table::
    :header-rows: 1
@@ -301,3 +302,25 @@ Integration picks a level by its folder: ``build/handoff/frozen/`` or
 ``build/handoff/eco/``. Both are built by ``make handoff`` from the same
 commit. The chip takes the ECO's folder once it is signed off, as the README
 states for each release.
+
+Speed grade 1.2 GHz
+===================
+
+The speed grade ``jeannette_bin_1200mhz`` is the released function (the ECO
+level's, with the second trace word) laid out anew for ``clk`` at 0.833 ns. It
+keeps the frozen level's die, pin positions, pin order and SRAM placement, so
+the chip can place either grade in the same spot with the same routing to its
+pins. The hand-off compares the grade's LEF size and pins with the frozen
+level's and fails on any difference.
+
+For the chip, only the clocks and the views change:
+
+- ``clk`` runs at 833 ps, and ``s_axi_aclk`` is forwarded at 1,666 ps. The
+  AXI4-Lite master follows ``s_axi_aclk`` as before.
+- Port budgets keep their values in picoseconds (450, 500 and 550 ps outside,
+  1.0 ns each way on the register interface), and the test ports keep half the
+  period outside. The grade's functional constraints are
+  ``jeannette_bin.func.sdc`` in its own hand-off folder, and the shift
+  constraints are the released ones.
+- The timing views, netlist and SPEF are the grade's own, and must not be
+  mixed with a released level's. Each SRAM is taken at 3.6 mW at 1.2 GHz.

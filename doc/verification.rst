@@ -578,6 +578,20 @@ inside the design, so it runs outside sign-off and CI. Six mutated patches
 were each caught by the bench in the split, overflow or workload run, as the
 run record lists.
 
+Speed grade 1.2 GHz
+===================
+
+The testbench, its cases and the late change's patch are locked for the speed
+grade, so the grade runs the ECO level's bench unchanged, from the same patched
+copy. Its design description gives ``clk`` at 0.833 ns, so sign-off runs the
+bench at the grade's period (``make grade-bench``, and in CI ``signoff run
+--only lock,design,bench`` on the grade). The bench is cycle-based, so the
+period changes no check. The own checks run on the grade's netlists as on the
+released levels: scan shift through the eight chains, four-state reset on the
+synthesized and final netlists, append latency, threshold-voltage share,
+floorplan with the SRAMs held to the frozen placement, and clock insertion and
+skew.
+
 What is not checked
 ===================
 
@@ -606,3 +620,5 @@ What is not checked
   ECO bench's workload run fails.
 - The four-state reset check writes TRACE_SELECT with SPARE set but does not
   watch ``trace_data``, so it cannot fail on the second word.
+- The gaps of the ECO level's bench listed above hold for the speed grade too,
+  since it runs the same bench.
