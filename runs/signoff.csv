@@ -14,6 +14,21 @@ jeannette_bin,setup_slack_ns,0.086922
 jeannette_bin,synth_cells,38205
 jeannette_bin,timed_endpoints,60319
 jeannette_bin,wire_length_um,342636
+jeannette_bin_1200mhz,bench_cycles,14606
+jeannette_bin_1200mhz,bench_sustained_rate,0.768
+jeannette_bin_1200mhz,cell_area_um2,8458.5
+jeannette_bin_1200mhz,core_area_um2,34072.1
+jeannette_bin_1200mhz,die_area_um2,34890.6
+jeannette_bin_1200mhz,excepted_endpoints,5112
+jeannette_bin_1200mhz,exceptions,10
+jeannette_bin_1200mhz,hold_slack_ns,0.004901
+jeannette_bin_1200mhz,max_delays_ns,12.499
+jeannette_bin_1200mhz,period_ns,0.833
+jeannette_bin_1200mhz,power_mw,76.3344
+jeannette_bin_1200mhz,setup_slack_ns,0.034442
+jeannette_bin_1200mhz,synth_cells,37944
+jeannette_bin_1200mhz,timed_endpoints,60342
+jeannette_bin_1200mhz,wire_length_um,367627
 jeannette_bin_eco,bench_cycles,14606
 jeannette_bin_eco,bench_sustained_rate,0.768
 jeannette_bin_eco,cell_area_um2,8196.48
