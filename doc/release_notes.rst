@@ -1,13 +1,71 @@
-==========================
-Jeannette-BIN release 1.0
-==========================
+============================
+Jeannette-BIN release notes
+============================
+
+Release 1.1
+===========
+
+Release 1.1 adds the 1.2 GHz speed grade, ``jeannette_bin_1200mhz``, to the frozen and ECO
+levels of release 1.0, which are unchanged. The grade is the ECO level's function, from the same
+patched sources with HOLD_DEPTH 12, laid out anew for ``clk`` at 0.833 ns in the frozen
+footprint.
+
+Contents
+--------
+
+- Everything of release 1.0, with the same RTL, patch, bench, cases, constraints and flow
+  scripts of the released levels.
+- The grade's constraints ``constraints/jeannette_bin_1200mhz.func.sdc`` and ``.flow.sdc``
+  (``clk`` at 833 ps, the divided clock at 1,666 ps, the port budgets in picoseconds as
+  released); scan shift uses the released constraints.
+- The grade's flow settings ``flow/config_1200mhz.mk``, with two stage scripts of its own:
+  ``flow/floorplan_footprint.tcl`` puts every signal pin where the frozen final layout has it,
+  and ``flow/route_ports.tcl`` puts back, on the routed database, the buffer of any input port
+  that repair has taken off.
+- The grade's sign-off configuration ``signoff/jeannette_bin_1200mhz.toml``, which includes the
+  locked limits of its name and keeps the frozen level's pins, pin order and outline.
+- The grade's hand-off views in ``build/handoff/1200mhz`` (``make handoff-1200mhz``), with the
+  same files as the released levels and the grade's own functional constraints.
+- The specification's section Speed grade 1.2 GHz, its review (rows 39 to 54 of the design
+  review), and the run records grade-closure and grade-signoff.
+
+Checks
+------
+
+- The grade's sign-off run (grade-signoff, commit f841161) gave SIGNOFF PASS with 29 checks
+  passed, the frozen check among them, and recorded its figures in runs/signoff.csv. The own
+  checks passed on the grade: floorplan with the SRAMs held to the frozen placement, clock
+  insertion and skew, scan shift through the eight chains, four-state reset, threshold-voltage
+  share and append latency.
+- Figures: setup +34.4 ps at SS, hold +4.9 ps at FF, ``clk`` insertion 343.7 ps late-derated,
+  skew 31.7 ps, SLVT 17.5%, power 76.3 mW and IR drop 1.43% (both estimates), 53,605 placed
+  cells.
+- The hand-off of the grade found its LEF size and pins equal to the frozen level's, and its
+  views agreed with the block's own port timing within 0.5 ps on ``clk`` ports.
+- The release run release-1.1 builds all three levels from a clean checkout with
+  ``make signoff SIGNOFF_FLAGS=--release``; its outcome is in runs/release-1.1.rst.
+- CI runs the grade's lock, design and bench checks.
+
+Skipped or left open
+--------------------
+
+- Hold at FF has 4.9 ps of margin at the grade, into an SRAM address pin.
+- The grade uses 17.5% SLVT cells. The flow times ``scan_en`` at the grade's period, which
+  sign-off never asks, and how much of the share that costs was not measured.
+- The grade's bench is the ECO level's, so the gaps listed for it hold at the grade too.
+- The grade's equivalence is proved by sign-off's equiv and rtl checks; the project's own
+  equivalence proof runs on the frozen level only.
+- The typical corner's timing view is written but not compared, as at the released levels.
+
+Release 1.0
+===========
 
 Release 1.0 is the first hand-off of the binner to chip integration. It holds the block at two
 levels from one commit: the frozen level, signed off at RTL freeze, and the ECO level, which
 adds the second trace word as an ECO on the frozen layout.
 
 Contents
-========
+--------
 
 - The RTL in ``rtl/`` and the SRAM model in ``models/``, frozen at commit 99774e3.
 - The late change as ``eco/trace_group.patch`` with its bit list ``eco/trace_bits.txt`` and the
@@ -23,7 +81,7 @@ Contents
   the scan chains and the bump map. *Jeannette-BIN integration notes* describe them.
 
 Checks
-======
+------
 
 The release run ``release-1.0`` (runs/) built both levels from a clean checkout with an empty
 build folder, by ``make signoff handoff handoff-view-check SIGNOFF_FLAGS=--release``. Sign-off
@@ -43,7 +101,7 @@ and runs the ECO level's bench, and takes the frozen level through placement wit
 sign-off and the equivalence proof.
 
 Skipped or left open
-====================
+--------------------
 
 - Antenna rules are not checked: the kit has none, and sign-off reports the check as not
   applicable at both levels.

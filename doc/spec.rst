@@ -1243,3 +1243,53 @@ SRAMs take 16 x 3.6 mW = 57.6 mW of it. There is no power limit. Static IR
 drop scales with the current, so the 1.21% of release 1.0 becomes about
 1.5%, against the 3% limit. Both figures rest on the SRAM's typical-only
 view and are estimates.
+
+Measured results
+----------------
+
+The grade closed with the released flow scripts and settings, its own
+constraints, and two steps of its own: the floorplan stage that puts the pins
+where the frozen layout has them, and a step on the routed database that put
+back the buffer of ``rst_n``, which setup repair had taken off (run
+grade-closure). Its sign-off run (run grade-signoff) gave SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz (frozen)
+     - 1.2 GHz grade
+   * - setup slack, SS
+     - +86.9 ps
+     - +34.4 ps, ``list_ready`` into the drain
+   * - hold slack, FF
+     - +7.0 ps
+     - +4.9 ps, SRAM address of group 2
+   * - ``clk`` insertion, late-derated
+     - 345.3 ps
+     - 343.7 ps
+   * - ``clk`` skew
+     - 29.6 ps
+     - 31.7 ps
+   * - port registers around the mean arrival
+     - 11 ps
+     - 15.7 ps (at most 41.65 ps)
+   * - SLVT share
+     - 5.3%
+     - 17.5%
+   * - placed cells, utilization
+     - 49,627, 57.4%
+     - 53,605, 58.2%
+   * - power, workload (estimate)
+     - 64.2 mW
+     - 76.3 mW, 57.5 mW in the SRAMs, 2.2 mW leakage
+   * - static IR drop (estimate)
+     - 1.21%
+     - 1.43%
+
+The projected misses of every ``clk`` group were closed by sizing, buffering
+and threshold-voltage swaps in the repairs of the released flow, with no
+useful skew and no RTL change. The SLVT share came out at 17.5%, within the
+28% limit, three times the share at 1.0 GHz. Part of it serves the
+``scan_en`` tree, which the flow times at the grade's period. Hold at FF is the
+thinnest margin, 2.1 ps less than at 1.0 GHz.

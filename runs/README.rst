@@ -152,3 +152,23 @@ taps and fill. Each run has a short record beside this file.
      - 0
      - 0
      - 8174 / 8196
+   * - grade-closure
+     - 4b4e856 to f841161
+     - 1.2 GHz grade: synthesis, first layout to GDS, first whole sign-off (SIGNOFF FAIL,
+       electrical: the ``rst_n`` port buffer)
+     - +34.4
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 8458
+   * - grade-signoff
+     - f841161
+     - 1.2 GHz grade with the port buffer step, whole sign-off with ``--record``, SIGNOFF PASS;
+       hand-off
+     - +34.4
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 8458
