@@ -42,9 +42,12 @@ Checks
   cells.
 - The hand-off of the grade found its LEF size and pins equal to the frozen level's, and its
   views agreed with the block's own port timing within 0.5 ps on ``clk`` ports.
-- The release run release-1.1 builds all three levels from a clean checkout with
-  ``make signoff SIGNOFF_FLAGS=--release``; its outcome is in runs/release-1.1.rst.
-- CI runs the grade's lock, design and bench checks.
+- The release run release-1.1 built commit c9cfaed from a clean checkout with an empty build
+  folder by ``make signoff SIGNOFF_FLAGS=--release`` and gave SIGNOFF PASS for
+  ``jeannette_bin``, ``jeannette_bin_eco`` and ``jeannette_bin_1200mhz``, each with its record
+  check, and the own checks passed at all three levels (runs/release-1.1.rst). The hand-off was
+  not part of that run.
+- CI runs the grade's lock, design and bench checks, and took 23.4 minutes from a fresh clone.
 
 Skipped or left open
 --------------------
@@ -56,6 +59,7 @@ Skipped or left open
 - The grade's equivalence is proved by sign-off's equiv and rtl checks; the project's own
   equivalence proof runs on the frozen level only.
 - The typical corner's timing view is written but not compared, as at the released levels.
+- CI takes 23.4 minutes, over the 20 minutes aimed at, after the grade's bench was added.
 
 Release 1.0
 ===========

@@ -172,3 +172,13 @@ taps and fill. Each run has a short record beside this file.
      - 0
      - 0
      - 8458
+   * - release-1.1
+     - c9cfaed
+     - all three levels from a clean checkout, whole sign-off with ``--release``, SIGNOFF PASS at
+       all three
+     - +86.9 / +86.6 / +34.4
+     - 0
+     - +7.0 / +7.0 / +4.9
+     - 0
+     - 0
+     - 8174 / 8196 / 8458

@@ -26,11 +26,14 @@ Release 1.1 adds a third level to release 1.0's two:
   its own constraints (`constraints/jeannette_bin_1200mhz.*.sdc`), flow settings
   (`flow/config_1200mhz.mk`) and build folder (`build/1200mhz`). The RTL is unchanged.
 
-The grade is signed off: its sign-off run `grade-signoff` gave `SIGNOFF PASS` for
-`jeannette_bin_1200mhz` (29 checks passed) and recorded its figures in runs/signoff.csv. The
-release run `release-1.1` (runs/release-1.1.rst) builds all three levels from a clean checkout
-by `make signoff SIGNOFF_FLAGS=--release`; its outcome is in that record. Release 1.0's run
-`release-1.0` (runs/release-1.0.rst) signed off the frozen and ECO levels.
+All three levels are signed off. The release run `release-1.1` (runs/release-1.1.rst) built
+commit c9cfaed from a clean checkout with an empty build folder by `make signoff
+SIGNOFF_FLAGS=--release` in 71 minutes, and gave `SIGNOFF PASS` for `jeannette_bin` (29 checks
+passed), `jeannette_bin_eco` (30) and `jeannette_bin_1200mhz` (30), each with its record check
+against runs/signoff.csv; the own checks passed at all three levels. The grade's figures were
+recorded in its own sign-off run `grade-signoff` (runs/grade-signoff.rst), since sign-off records
+only outside a release run. Release 1.0's run `release-1.0` (runs/release-1.0.rst) signed off
+the frozen and ECO levels, and its hand-off.
 
 The release notes (doc/release_notes.rst) list what each release contains, how it was checked,
 and what was skipped or is left open.
@@ -95,7 +98,7 @@ lock,design,bench,coverage,mutants` on the frozen level, applies the ECO patch a
 run --only lock,design,bench` on the ECO level and on the 1.2 GHz grade, synthesizes, places with the floorplan,
 placement, legality, supply and constraint checks, runs the floorplan and threshold-voltage
 checks, proves the placed netlist equal to the RTL and runs `signoff run --early` on the placed
-DEF. It took 12.6 minutes on this machine from a fresh clone.
+DEF. It took 23.4 minutes on this machine from a fresh clone of commit 08b3af8.
 
 Other targets:
 
