@@ -400,10 +400,10 @@ Review of the speed grade
 =========================
 
 The 1.2 GHz speed grade was reviewed twice. Rows 39 to 43 carry findings 13
-to 17 of the plan's review of the grade. Rows 44 to 54 come from a review of
-the specification's section Speed grade 1.2 GHz by one reviewer, before the
-grade's first layout, which had the requirements, the plan, the grade's
-limits and the section, and hunted faults against the budgets and limits.
+to 17 of the plan's review of the grade. Rows 44 to 54 come from a single review
+of the specification's section Speed grade 1.2 GHz, done before the grade's
+first layout with only the requirements, the plan, the grade's limits and the
+section, which hunted faults against the budgets and limits.
 
 .. list-table::
    :header-rows: 1
