@@ -81,6 +81,7 @@ signoff: gds check-vt check-floorplan check-clock check-scan check-xreset check-
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-eco
 	$(MAKE) signoff-grade
+	$(MAKE) signoff-compact
 
 # ECO LEVEL
 # The late change is a patch applied to a copy of the frozen sources and a layout stage on the
@@ -119,24 +120,73 @@ eco-checks: eco
 signoff-eco: eco-checks
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
+# DERIVATIVE LEVELS
+# The speed grade and the compact derivative build the released function (the ECO level's
+# patched copy) anew in a build folder of their own, with their own flow settings
+# (flow/config_LEVEL.mk); the released levels' scripts and settings are left as they are. Both
+# take the same rules, written once here with the level's make prefix and folder name:
+#   PREFIX-synth, PREFIX-place, PREFIX (to GDS), PREFIX-stage STAGE=x, PREFIX-bench, PREFIX-ci,
+#   PREFIX-checks and signoff-PREFIX.
+# A level sets LEVEL_SOURCE_<level> (the rule that writes its design description),
+# LEVEL_SETTINGS_<level> (its own make settings, its synthesis folder among them) and
+# LEVEL_FLOORPLAN_CHECK_<level> (its floorplan check's own arguments), and may set
+# LEVEL_SDC_<level> (its flow constraints) and LEVEL_CI_CHECKS_<level>.
+level_dir = build/$(1)
+level_layout = build/$(1)/layout
+level_config = signoff/$(TOP)_$(1).toml
+level_settings = STAMP_DIR=build/$(1)/stamps CHECKS_DIR=build/$(1)/checks RTL_FILES="$(ECO_RTL_FILES)" \
+  LEVEL_CONFIG=flow/config_$(1).mk LAYOUT_DIR=build/$(1)/layout SCAN_NETLIST=build/$(1)/layout/final.v \
+  SCAN_CHAIN_FILE=build/$(1)/layout/scan_chains.txt VT_NETLIST=build/$(1)/layout/final.v $(LEVEL_SETTINGS_$(1))
+
+define derivative_level
+.PHONY: $(1)-synth $(1)-place $(1) $(1)-stage $(1)-bench $(1)-ci $(1)-checks signoff-$(1)
+$(1)-synth: $(LEVEL_SOURCE_$(2))
+	$$(MAKE) synth $$(call level_settings,$(2))
+
+# The level takes its pins from the frozen final layout, which is built first.
+$(1)-place: $(1)-synth final
+	$$(MAKE) place $$(call level_settings,$(2))
+
+$(1): $(1)-synth final
+	$$(MAKE) gds $$(call level_settings,$(2))
+
+# One stage of the level and those before it, while working: make $(1)-stage STAGE=cts
+$(1)-stage: $(1)-synth final
+	$$(MAKE) $$(STAGE) $$(call level_settings,$(2))
+
+$(1)-bench: $(LEVEL_SOURCE_$(2))
+	signoff run $$(call level_config,$(2)) --only design,bench --out build/signoff/$(1)-bench
+
+$(1)-ci: $(LEVEL_SOURCE_$(2))
+	signoff run $$(call level_config,$(2)) --only $(or $(LEVEL_CI_CHECKS_$(2)),lock,design,bench) --out build/signoff/$(1)-ci
+
+# The floorplan check reads the level's placement against its own floorplan and flow settings.
+$(1)-checks: $(1)
+	$$(MAKE) check-vt check-scan check-xreset check-latency global-place-def $$(call level_settings,$(2))
+	python3 scripts/check_floorplan.py --floorplan $$(call level_layout,$(2))/floorplan.def \
+	  --placed $$(call level_layout,$(2))/place.def --config flow/config.mk flow/config_$(2).mk \
+	  --lef $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS) $(LEVEL_FLOORPLAN_CHECK_$(2))
+	CLOCK_DB=$$(call level_layout,$(2))/route.odb FLOW_SDC=$$(or $$(LEVEL_SDC_$(2)),$$(FLOW_SDC)) $$(PNR) -exit scripts/check_clock.tcl
+
+signoff-$(1): $(1)-checks
+	signoff run $$(call level_config,$(2)) $$(SIGNOFF_FLAGS)
+endef
+
 # SPEED GRADE 1.2 GHZ
-# The released function (the ECO level's patched copy) at a 0.833 ns clock in the frozen
-# footprint. It has its own constraints, flow settings and build folder; the released levels'
-# scripts and settings are left as they are.
+# The released function at a 0.833 ns clock in the frozen footprint, with its own constraints
+# and synthesis. Its design description is the ECO level's, with the clock at the grade's
+# period, so that the bench runs at it, and with the grade's flow settings and constraints.
 GRADE = 1200mhz
 GRADE_DIR = build/$(GRADE)
-GRADE_CONFIG = signoff/$(TOP)_$(GRADE).toml
 GRADE_DESIGN = $(GRADE_DIR)/design.json
-GRADE_LAYOUT_DIR = $(GRADE_DIR)/layout
 GRADE_SDC = constraints/$(TOP)_$(GRADE).flow.sdc
-GRADE_LEVEL = SYNTH_DIR=$(GRADE_DIR)/synth STAMP_DIR=$(GRADE_DIR)/stamps CHECKS_DIR=$(GRADE_DIR)/checks \
-  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=$(GRADE_SDC) FLOW_SDC=$(GRADE_SDC) LEVEL_CONFIG=flow/config_$(GRADE).mk \
-  DESIGN_NETLIST=$(GRADE_DIR)/synth/$(TOP).synth.v LAYOUT_DIR=$(GRADE_LAYOUT_DIR) \
-  SCAN_NETLIST=$(GRADE_LAYOUT_DIR)/final.v SCAN_CHAIN_FILE=$(GRADE_LAYOUT_DIR)/scan_chains.txt \
-  VT_NETLIST=$(GRADE_LAYOUT_DIR)/final.v
+LEVEL_SDC_$(GRADE) = $(GRADE_SDC)
+LEVEL_SOURCE_$(GRADE) = grade-src
+LEVEL_SETTINGS_$(GRADE) = SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_SDC=$(GRADE_SDC) FLOW_SDC=$(GRADE_SDC) \
+  DESIGN_NETLIST=$(GRADE_DIR)/synth/$(TOP).synth.v
+# Its SRAMs keep the frozen final layout's places and orientations.
+LEVEL_FLOORPLAN_CHECK_$(GRADE) = --frozen $(LAYOUT_DIR)/final.def
 
-# The grade's design description is the ECO level's, with the clock at the grade's period, so
-# that the bench runs at it, and with the grade's flow settings and constraints.
 .PHONY: grade-src
 grade-src: eco-src
 	mkdir -p $(GRADE_DIR)
@@ -146,37 +196,27 @@ grade-src: eco-src
 	  design["flow"] = {"config": "flow/config_$(GRADE).mk", "sdc": ["constraints/$(TOP)_$(GRADE).func.sdc"]}; \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_DESIGN) $(GRADE_DESIGN)
 
-.PHONY: grade-synth grade-place grade grade-stage grade-bench grade-ci grade-checks signoff-grade
-grade-synth: grade-src
-	$(MAKE) synth $(GRADE_LEVEL)
+$(eval $(call derivative_level,grade,$(GRADE)))
 
-# The grade's floorplan takes its pins from the frozen final layout, which is built first.
-grade-place: grade-synth final
-	$(MAKE) place $(GRADE_LEVEL)
+# COMPACT DERIVATIVE
+# The released function at 1.0 GHz on a smaller die. Its design description and constraints are
+# the ECO level's, so its bench is the ECO level's and CI runs only the lock and design checks on
+# it; its synthesis, in a folder of its own, is the ECO level's run again. Its floorplan check also holds the outline, pin spans and region
+# densities at global placement that the specification gives.
+COMPACT_DIR = build/compact
+LEVEL_SOURCE_compact = eco-src
+LEVEL_CI_CHECKS_compact = lock,design
+LEVEL_SETTINGS_compact = SYNTH_DIR=$(COMPACT_DIR)/synth DESIGN_NETLIST=$(COMPACT_DIR)/synth/$(TOP).synth.v
+LEVEL_FLOORPLAN_CHECK_compact = --global-placed $(COMPACT_DIR)/layout/global_place.def
 
-grade: grade-synth final
-	$(MAKE) gds $(GRADE_LEVEL)
+$(eval $(call derivative_level,compact,compact))
 
-# One stage of the grade and those before it, while working: make grade-stage STAGE=cts
-grade-stage: grade-synth final
-	$(MAKE) $(STAGE) $(GRADE_LEVEL)
-
-grade-bench: grade-src
-	signoff run $(GRADE_CONFIG) --only design,bench --out build/signoff/grade-bench
-
-grade-ci: grade-src
-	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/grade-ci
-
-# The floorplan check reads the grade's placement against its own floorplan, and its SRAMs
-# against the frozen final layout, which fixes their places and orientations.
-grade-checks: grade
-	$(MAKE) check-vt check-scan check-xreset check-latency $(GRADE_LEVEL)
-	python3 scripts/check_floorplan.py --floorplan $(GRADE_LAYOUT_DIR)/floorplan.def \
-	  --placed $(GRADE_LAYOUT_DIR)/place.def --frozen $(LAYOUT_DIR)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-	CLOCK_DB=$(GRADE_LAYOUT_DIR)/route.odb FLOW_SDC=$(GRADE_SDC) $(PNR) -exit scripts/check_clock.tcl
-
-signoff-grade: grade-checks
-	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS)
+# The compact level's bump map follows its outline; sign-off reads it from a committed copy.
+.PHONY: compact-bumps
+compact-bumps:
+	$(MAKE) floorplan $(call level_settings,compact)
+	{ echo "# Written by 'make compact-bumps' from the bump map of flow/grid.tcl on the compact outline."; \
+	  cat $(COMPACT_DIR)/layout/bumps.toml; } > signoff/$(TOP)_compact.bumps.toml
 
 # CI
 CI_CHECKS = lock,design,bench,coverage,mutants
