@@ -214,3 +214,12 @@ route: $(LAYOUT_DIR)/route.odb
 final: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 layout-picture: $(LAYOUT_DIR)/layout.png
+
+# GLOBAL PLACEMENT AS DEF
+# The floorplan check measures region densities at global placement from this DEF.
+$(LAYOUT_DIR)/global_place.def: $(LAYOUT_DIR)/place.odb
+	@DEF_DB=$(LAYOUT_DIR)/global_place.odb DEF_FILE=$@ $(PNR_RUN) flow/write_def.tcl > $(LAYOUT_DIR)/global_place_def.log 2>&1 || \
+	  { tail -30 $(LAYOUT_DIR)/global_place_def.log; exit 1; }
+
+.PHONY: global-place-def
+global-place-def: $(LAYOUT_DIR)/global_place.def
