@@ -31,6 +31,12 @@ STAGE_INPUTS_floorplan = flow/floorplan.tcl $(PIN_ORDER_DEF)
 # can't hold at it moves into the channel rows, next to the SRAM pins that it drives.
 export PLACE_DENSITY = 0.60
 
+# Region densities that the floorplan check holds at global placement, in cell area over the
+# region's free row area: the strip below the band and each group's channel.
+export DENSITY_STRIP_MAX = 0.58
+export DENSITY_CHANNEL_MIN = 0.30
+export DENSITY_CHANNEL_MAX = 0.60
+
 # ROUTING
 # The route stage puts back the buffer of any input port that repair has taken off.
 STAGE_SCRIPT_route = flow/route_ports.tcl
