@@ -73,17 +73,23 @@ check-placed:
 
 # HAND-OFF
 # Each level is written from its own layout folder into build/handoff/LEVEL: the frozen design
-# from the main layout, the ECO and the speed grade from their own. The released levels take the
-# same constraints; the speed grade takes its own functional constraints.
+# from the main layout, the ECO, the speed grade and the compact derivative from their own. The
+# released levels and the derivative take the same constraints; the speed grade takes its own
+# functional constraints. The derivative has its own bump map, and keeps only the frozen pin
+# edges and order, since its outline is smaller.
 HANDOFF_LEVEL ?= frozen
 HANDOFF_LAYOUT_frozen = $(LAYOUT_DIR)
 HANDOFF_LAYOUT_eco = build/eco/layout
 HANDOFF_LAYOUT_1200mhz = build/1200mhz/layout
+HANDOFF_LAYOUT_compact = build/compact/layout
+HANDOFF_LEVELS = frozen eco 1200mhz compact
 HANDOFF_LAYOUT = $(HANDOFF_LAYOUT_$(HANDOFF_LEVEL))
 HANDOFF_ROOT = build/handoff
 HANDOFF_OUT = $(HANDOFF_ROOT)/$(HANDOFF_LEVEL)
 HANDOFF_WORK = $(HANDOFF_OUT)/work
-HANDOFF_BUMPS = signoff/$(DESIGN_NAME).bumps.toml
+HANDOFF_BUMPS_compact = signoff/$(DESIGN_NAME)_compact.bumps.toml
+HANDOFF_BUMPS = $(or $(HANDOFF_BUMPS_$(HANDOFF_LEVEL)),signoff/$(DESIGN_NAME).bumps.toml)
+HANDOFF_PIN_COMPARE_compact = --order-only
 HANDOFF_SDC_func_1200mhz = constraints/$(DESIGN_NAME)_1200mhz.func.sdc
 handoff_source_sdc = $(or $(HANDOFF_SDC_$(1)_$(HANDOFF_LEVEL)),constraints/$(DESIGN_NAME).$(1).sdc)
 
@@ -132,22 +138,15 @@ define handoff_corner
 	  HANDOFF_BUMPS=$(HANDOFF_BUMPS),flow/handoff.tcl)
 endef
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-1200mhz handoff-level
-handoff: handoff-frozen
-	@$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=eco
-	@$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=1200mhz
+.PHONY: handoff handoff-level $(addprefix handoff-,$(HANDOFF_LEVELS))
+handoff:
+	@for level in $(HANDOFF_LEVELS); do $(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=$$level || exit 1; done
 
-handoff-frozen:
-	@$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=frozen
-
-handoff-eco:
-	@$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=eco
-
-handoff-1200mhz:
-	@$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=1200mhz
+$(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
+	@$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=$*
 
 handoff-level: $(HANDOFF_LAYOUT)/final.gds
-	@test -n "$(HANDOFF_LAYOUT)" || { echo "hand-off: HANDOFF_LEVEL must be frozen, eco or 1200mhz"; exit 1; }
+	@test -n "$(HANDOFF_LAYOUT)" || { echo "hand-off: HANDOFF_LEVEL must be one of $(HANDOFF_LEVELS)"; exit 1; }
 	@test -f $(HANDOFF_LAYOUT)/final.odb -a -f $(HANDOFF_LAYOUT)/final.v || \
 	  { echo "hand-off $(HANDOFF_LEVEL): $(HANDOFF_LAYOUT) holds no final database and netlist"; exit 1; }
 	@rm -rf $(HANDOFF_OUT)
@@ -167,7 +166,8 @@ handoff-level: $(HANDOFF_LAYOUT)/final.gds
 	@cp $(HANDOFF_LAYOUT)/final.v $(HANDOFF_OUT)/$(DESIGN_NAME).v
 	@if [ $(HANDOFF_LEVEL) != frozen ]; then \
 	  echo "hand-off $(HANDOFF_LEVEL): pins and pin order against the frozen level"; \
-	  python3 scripts/compare_pins.py $(HANDOFF_ROOT)/frozen $(HANDOFF_OUT) --design $(DESIGN_NAME) || exit 1; \
+	  python3 scripts/compare_pins.py $(HANDOFF_ROOT)/frozen $(HANDOFF_OUT) --design $(DESIGN_NAME) \
+	    $(HANDOFF_PIN_COMPARE_$(HANDOFF_LEVEL)) || exit 1; \
 	fi
 	@ls -l $(HANDOFF_OUT)
 
@@ -196,8 +196,12 @@ define view_check_corner
 	  $(VIEW_CHECK_WORK)/view_check_view_$(1).txt --tolerance 1 --one-sided --ports $(VIEW_CHECK_REGISTER_PORTS)
 endef
 
-.PHONY: handoff-view-check
+.PHONY: handoff-view-check handoff-view-check-level
 handoff-view-check:
+	@for level in $(HANDOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory handoff-view-check-level HANDOFF_LEVEL=$$level || exit 1; done
+
+handoff-view-check-level:
 	@test -f $(HANDOFF_OUT)/$(DESIGN_NAME).slow.lib || \
 	  { echo "hand-off $(HANDOFF_LEVEL): no views in $(HANDOFF_OUT); run make handoff-$(HANDOFF_LEVEL) first"; exit 1; }
 	@rm -rf $(VIEW_CHECK_WORK)
