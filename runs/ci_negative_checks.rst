@@ -80,3 +80,82 @@ RVT cell name was changed to its SLVT twin. It failed as it must:
    make: *** [Makefile:56: check-vt] Error 1
 
 The unchanged netlist gives 5.3% and passes.
+
+Compact floorplan checks
+------------------------
+
+The floorplan check now also holds the compact derivative to its outline, pin spans and region
+densities (*Jeannette-BIN specification*, section Compact derivative), and the hand-off pin
+comparison has an order-only mode for a level whose outline differs by design. We ran every case
+below by hand on damaged copies in a scratch folder. None of them runs in CI.
+
+The compact level had a floorplan DEF but no placed or global placement DEF at the time. Its
+floorplan DEF therefore stood in for the placed DEF, where the eight chain lines fail as expected
+because chains are stitched after global placement. The region densities were measured on the
+released ``place.def`` with a scratch configuration that sets the compact level's targets (0.58,
+0.30 and 0.60). The undamaged inputs passed:
+
+- The released and 1.2 GHz calls gave ``0 misses``, with two new PASS lines each (core against
+  ``FROZEN_CORE_WIDTH`` and ``FROZEN_CORE_HEIGHT``, die against the core margin).
+- The compact floorplan with ``--utilization-target 0.676`` passed every new line, with 67.48%
+  utilization, west pins from 3.276 to 48.156 um, east pins from 3.372 to 48.012 um and south pins
+  over 97.4% of the core width.
+- The released placement, read as a global placement, gave 32.6% in the strip and 41.7% to 49.1%
+  in the channels.
+- ``compare_pins.py --order-only`` printed ``PASS: 373 pins on the frozen edges in the frozen
+  order`` for the 1.2 GHz and ECO hand-off folders, and for a copy of the frozen folder with the
+  compact LEF size and nine VDD rows fewer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - damage
+     - FAIL line
+   * - ``prim_valid`` moved from y 48.156 to 60.156 um, above the band bottom at 50.312 um
+     - ``FAIL west: 130 pins from 3.276 to 60.156 um, pitch 0.441 um, between the core's south
+       edge at 1.080 um and the band bottom at 50.312 um: prim_valid 60.144 to 60.168``
+   * - ``scan_en`` moved from x 4.908 to 2.508 um, west of ``clk``
+     - ``FAIL south: the westmost pin is scan_en, not clk``
+   * - compact die widened by 0.27 um
+     - ``FAIL die 205.200 x 136.620 um, the core plus 1.080 um on each side (west 1.080, south
+       1.080, east 1.350, north 1.080)``
+   * - compact floorplan checked against the released configuration alone
+     - ``FAIL core 202.770 x 134.460 um against the configured 226.152 x 150.660 um``
+   * - compact configuration without ``--utilization-target 0.676``
+     - ``FAIL utilization target 0.676 (the specification's 0.54)``
+   * - ``DENSITY_STRIP_MAX = 0.10`` in the scratch configuration
+     - ``FAIL strip below the band x 1.080 to 227.232, y 1.080 to 66.536 um: density 32.6 % =
+       4816.3 / 14786.4 um2, at most 10 %``
+   * - ``--global-placed`` without density targets in the configuration
+     - ``FAIL the check could not run: DENSITY_STRIP_MAX is not set in the flow configuration``
+   * - compact floorplan DEF given as the global placement
+     - ``FAIL the check could not run: component _38915_ is not placed in the global placement``
+   * - component location written ``( 46494 332l0 )``
+     - ``FAIL the check could not run: ...: component u_group0.u_split_engine.active$_SDFFE_PP0P_
+       is PLACED without a location``
+   * - row step written ``STEP 5A 0``
+     - ``FAIL the check could not run: ...: unread row: ROW ROW_100 asap7sc7p5t 1080 28080 N DO
+       4188 BY 1 STEP 5A 0 ;``
+   * - placement blockage with one corner missing
+     - ``FAIL the check could not run: ...: unread placement blockage: - PLACEMENT RECT ( 104092
+       67500 ) ( 104220 )``
+   * - ``DENSITY_CHANNEL_MAX = 0.6O`` (letter O)
+     - ``FAIL the check could not run: DENSITY_CHANNEL_MAX = 0.6O in the flow configuration is not
+       a number``
+   * - ``prim_data[2]`` and ``prim_data[3]`` trade order numbers in the ``.pins`` table
+     - ``MISS pin prim_data[2] is west 4 against the frozen west 3`` and ``FAIL: 2 differences from
+       the frozen pins``
+   * - ``flush_req`` removed from the level's LEF
+     - ``MISS LEF pin flush_req is in one abstract only``
+   * - layer column removed from one ``.pins`` row
+     - ``FAIL: .../jeannette_bin.pins: can't read the pin order``
+
+Each check run took about 8 s, most of it reading the DEFs.
+
+The earlier DEF reader took ``STEP 5A 0`` as a step of 5 database units and passed the released
+placement with it. Rows and placement blockages are now read whole, and a line that does not parse
+stops the check.
+
+Not checked here: the region densities and the SRAM-side register shares on a compact global
+placement, which did not exist yet, and the order-only comparison on a real compact hand-off
+folder.

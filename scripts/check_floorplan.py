@@ -5,28 +5,48 @@ import sys
 from pathlib import Path
 
 UTILIZATION_TOLERANCE = 0.005  # snapping to sites and rows moves the core by far less
+SIZE_TOLERANCE = 0.0015  # um, one database unit and rounding
+SOUTH_PIN_SPREAD = 0.9  # share of the core width that the south pins must span
 MIN_ROW_PIECE = 10.0  # um of row between halos below which a gap in the SRAM band must be blocked
 TOP_SIGNAL_LAYER = 7
 BUFFER_MASTERS = re.compile(r"^(BUF|INV|HB)")
+REGISTER_MASTERS = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
+PLACED_STATUSES = ("PLACED", "FIXED", "FIRM", "COVER")
 
 
 class DefError(Exception):
     pass
 
 
-def read_config(path):
+def read_config(paths):
     settings = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"^export\s+(\w+)\s*\??=\s*(.*)$", line)
-        if match and "$" not in match.group(2):
-            settings[match.group(1)] = match.group(2).strip()
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            match = re.match(r"^export\s+(\w+)\s*(\?=|:=|=)\s*(.*?)\s*(?:#.*)?$", line)
+            if not match:
+                continue
+            name, operator, value = match.groups()
+            if operator == "?=" and name in settings:
+                continue
+            # a value built from make variables is kept as unknown, so that a later file still overrides it
+            settings[name] = None if "$" in value else value
     return settings
 
 
 def make_variable(config, name):
     if name not in config:
         raise DefError(f"{name} is not set in the flow configuration")
+    if config[name] is None:
+        raise DefError(f"{name} is set from make variables, which this check does not expand")
     return config[name]
+
+
+def make_number(config, name):
+    value = make_variable(config, name)
+    try:
+        return float(value)
+    except ValueError:
+        raise DefError(f"{name} = {value} in the flow configuration is not a number")
 
 
 def read_lef_sizes(paths):
@@ -86,7 +106,10 @@ def read_def(path):
         axis, start, step, layer = match.groups()
         design["tracks"].setdefault((axis, layer), []).append((int(start) / scale, int(step) / scale))
 
-    for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(\d+)\s+(\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M):
+    for line in re.findall(r"^ROW\s.*$", text, re.M):
+        match = re.fullmatch(r"ROW\s+\S+\s+\S+\s+(\d+)\s+(\d+)\s+F?[NS]\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)\s+\d+\s*;\s*", line)
+        if not match:
+            raise DefError(f"{path}: unread row: {line[:80]}")
         x, y, count, step = (int(value) for value in match.groups())
         design["rows"].append((x / scale, y / scale, (x + count * step) / scale))
     if not design["rows"]:
@@ -97,6 +120,8 @@ def read_def(path):
         if not match:
             raise DefError(f"{path}: unread component: {entry[:80]}")
         name, master, status, x, y, orient = match.groups()
+        if status in PLACED_STATUSES and x is None:
+            raise DefError(f"{path}: component {unescape(name)} is {status} without a location: {entry[:120]}")
         halo = re.search(r"\+\s+HALO\s+(?:SOFT\s+)?(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", entry)
         design["components"][unescape(name)] = {
             "master": master,
@@ -111,14 +136,16 @@ def read_def(path):
         name = re.match(r"-\s+(\S+)", entry).group(1)
         if "+ SPECIAL" in entry or "USE POWER" in entry or "USE GROUND" in entry:
             continue
-        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
-        placed = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        placed = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", entry)
         if not layer or not placed:
-            raise DefError(f"{path}: pin {unescape(name)} has no layer or position")
+            raise DefError(f"{path}: pin {unescape(name)} has no layer shape or position")
         design["pins"][unescape(name)] = {
             "layer": layer.group(1),
+            "shape": [int(value) / scale for value in layer.groups()[1:]],
             "x": int(placed.group(1)) / scale,
             "y": int(placed.group(2)) / scale,
+            "orient": placed.group(3),
         }
 
     for entry in section(text, "NETS"):
@@ -129,10 +156,15 @@ def read_def(path):
         for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry):
             design["routed_layers"].add(layer)
 
-    match = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END\s+BLOCKAGES", text, re.S | re.M)
-    if match:
-        for box in re.findall(r"-\s+PLACEMENT.*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", match.group(1)):
-            design["blockages"].append([int(value) / scale for value in box])
+    if re.search(r"^BLOCKAGES\s", text, re.M):
+        for entry in section(text, "BLOCKAGES"):
+            if not re.match(r"-\s+PLACEMENT\b", entry):
+                continue
+            # a partial or soft blockage leaves part of its rows placeable, which no check here weighs
+            box = re.fullmatch(r"-\s+PLACEMENT\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            if not box:
+                raise DefError(f"{path}: unread placement blockage: {entry[:80]}")
+            design["blockages"].append([int(value) / scale for value in box.groups()])
     return design
 
 
@@ -157,7 +189,7 @@ def core_box(design):
             max(row[2] for row in rows), max(row[1] for row in rows))
 
 
-def check_utilization(report, design, sizes, config):
+def check_utilization(report, design, sizes, config, specified):
     left, bottom, right, top_row = core_box(design)
     row_height = sizes["asap7sc7p5t"][1]
     top = top_row + row_height
@@ -172,15 +204,51 @@ def check_utilization(report, design, sizes, config):
             macro_area += width * height
         elif not component["master"].startswith("TAPCELL"):
             cell_area += width * height
-    target = float(make_variable(config, "CORE_UTILIZATION"))
+    target = make_number(config, "CORE_UTILIZATION")
     utilization = (cell_area + macro_area) / core_area
-    report.check(target == 0.54, f"utilization target {target:.2f} (the specification's 0.54)")
+    report.check(abs(target - specified) < 1e-9, f"utilization target {target:g} (the specification's {specified:g})")
     report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
                  f"floorplan utilization {100 * utilization:.2f} % = ({cell_area:.1f} + {macro_area:.1f}) / {core_area:.1f} um2, "
                  f"target {100 * target:.1f} % +/- {100 * UTILIZATION_TOLERANCE:.1f}")
     aspect = (right - left) / (top - bottom)
-    report.check(abs(aspect - float(make_variable(config, "CORE_ASPECT"))) < 0.01,
+    report.check(abs(aspect - make_number(config, "CORE_ASPECT")) < 0.01,
                  f"core {right - left:.3f} x {top - bottom:.3f} um, aspect {aspect:.3f}")
+
+    frozen_width = make_number(config, "FROZEN_CORE_WIDTH")
+    frozen_height = make_number(config, "FROZEN_CORE_HEIGHT")
+    report.check(abs(right - left - frozen_width) < SIZE_TOLERANCE and abs(top - bottom - frozen_height) < SIZE_TOLERANCE,
+                 f"core {right - left:.3f} x {top - bottom:.3f} um against the configured {frozen_width:.3f} x {frozen_height:.3f} um")
+    margin = make_number(config, "CORE_MARGIN")
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    offsets = (left - die_x0, bottom - die_y0, die_x1 - right, die_y1 - top)
+    report.check(all(abs(offset - margin) < SIZE_TOLERANCE for offset in offsets),
+                 f"die {die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um, the core plus {margin:.3f} um on each side "
+                 f"(west {offsets[0]:.3f}, south {offsets[1]:.3f}, east {offsets[2]:.3f}, north {offsets[3]:.3f})")
+
+
+def sram_macros(design):
+    return {name: component for name, component in design["components"].items()
+            if component["master"].startswith("fakeram")}
+
+
+def group_macros(macros, group):
+    found = {}
+    for name, macro in macros.items():
+        match = re.search(rf"u_group{group}[./]u_(list|pool)([01])[./]u_macro$", name)
+        if match:
+            found[match.group(1) + match.group(2)] = macro
+    return found
+
+
+def band_extent(macros, sizes, core_top):
+    if not macros:
+        raise DefError("no SRAM macros")
+    for name, macro in macros.items():
+        if macro["x"] is None or macro["halo"] is None:
+            raise DefError(f"SRAM {name} has no location or no halo")
+    bottom = min(macro["y"] - macro["halo"][1] for macro in macros.values())
+    top = max(macro["y"] + sizes[macro["master"]][1] + macro["halo"][3] for macro in macros.values())
+    return bottom, min(top, core_top)
 
 
 def check_macros(report, design, sizes, macro_pins, config):
@@ -189,8 +257,7 @@ def check_macros(report, design, sizes, macro_pins, config):
     top = top_row + row_height
     halo = float(make_variable(config, "MACRO_HALO"))
     channel = float(make_variable(config, "SRAM_CHANNEL"))
-    macros = {name: component for name, component in design["components"].items()
-              if component["master"].startswith("fakeram")}
+    macros = sram_macros(design)
     report.check(len(macros) == 16, f"{len(macros)} SRAM macros")
     for name, macro in sorted(macros.items()):
         width, height = sizes[macro["master"]]
@@ -218,11 +285,7 @@ def check_macros(report, design, sizes, macro_pins, config):
 
     # clusters: two columns facing a channel, the upper row flush with the north edge
     for group in range(4):
-        found = {}
-        for name, macro in macros.items():
-            match = re.search(rf"u_group{group}[./]u_(list|pool)([01])[./]u_macro$", name)
-            if match:
-                found[match.group(1) + match.group(2)] = macro
+        found = group_macros(macros, group)
         if len(found) != 4:
             report.check(False, f"group {group} has {len(found)} SRAMs found by name")
             continue
@@ -306,6 +369,151 @@ def check_pins(report, design):
                  f"clk at the west end of the south edge ({clock['x']:.3f}, {clock['y']:.3f})" if clock else "clk pin missing")
 
 
+def check_pin_spans(report, design, sizes):
+    left, bottom, right, top_row = core_box(design)
+    band_bottom, _ = band_extent(sram_macros(design), sizes, top_row + sizes["asap7sc7p5t"][1])
+    edges = {"west": [], "east": [], "south": []}
+    for name, pin in design["pins"].items():
+        edge = edge_of(pin, design["die"])
+        if edge not in edges:
+            continue
+        if pin["orient"] != "N":
+            raise DefError(f"pin {name} is placed {pin['orient']}, and only upright pin shapes are read")
+        if edge == "south":
+            edges[edge].append((pin["x"], pin["x"] + pin["shape"][0], pin["x"] + pin["shape"][2], name))
+        else:
+            edges[edge].append((pin["y"], pin["y"] + pin["shape"][1], pin["y"] + pin["shape"][3], name))
+
+    for edge, pins in edges.items():
+        pins.sort()
+        if not pins:
+            report.check(False, f"{edge}: no pins")
+            continue
+        first = pins[0][0]
+        last = pins[-1][0]
+        pitch = (last - first) / (len(pins) - 1) if len(pins) > 1 else 0.0
+        measured = f"{edge}: {len(pins)} pins from {first:.3f} to {last:.3f} um, pitch {pitch:.3f} um"
+        if edge == "south":
+            spread = (last - first) / (right - left)
+            report.check(spread >= SOUTH_PIN_SPREAD,
+                         f"{measured}, {100 * spread:.1f} % of the core width (at least {100 * SOUTH_PIN_SPREAD:.0f} %)")
+            report.check(pins[0][3] == "clk", "south: the westmost pin is clk" if pins[0][3] == "clk" else
+                         f"south: the westmost pin is {pins[0][3]}, not clk")
+            continue
+        outside = [f"{name} {low:.3f} to {high:.3f}" for position, low, high, name in pins
+                   if low < bottom - 1e-6 or high > band_bottom + 1e-6]
+        report.check(not outside, f"{measured}, between the core's south edge at {bottom:.3f} um and the band bottom at {band_bottom:.3f} um" +
+                     (": " + ", ".join(outside[:5]) + (f" and {len(outside) - 5} more" if len(outside) > 5 else "") if outside else ""))
+
+
+def clip(box, region):
+    x0, y0 = max(box[0], region[0]), max(box[1], region[1])
+    x1, y1 = min(box[2], region[2]), min(box[3], region[3])
+    return (x0, y0, x1, y1) if x1 > x0 and y1 > y0 else None
+
+
+def union_area(boxes):
+    area = 0.0
+    levels = sorted({y for box in boxes for y in (box[1], box[3])})
+    for low, high in zip(levels, levels[1:]):
+        spans = sorted((box[0], box[2]) for box in boxes if box[1] <= low and box[3] >= high)
+        covered = 0.0
+        reach = None
+        for x0, x1 in spans:
+            if reach is None or x0 > reach:
+                covered += x1 - x0
+                reach = x1
+            elif x1 > reach:
+                covered += x1 - reach
+                reach = x1
+        area += covered * (high - low)
+    return area
+
+
+def check_regions(report, design, sizes, config):
+    strip_max = make_number(config, "DENSITY_STRIP_MAX")
+    channel_min = make_number(config, "DENSITY_CHANNEL_MIN")
+    channel_max = make_number(config, "DENSITY_CHANNEL_MAX")
+
+    # regions: the strip below the band, then one channel per group between its columns' halos
+    row_height = sizes["asap7sc7p5t"][1]
+    left, bottom, right, top_row = core_box(design)
+    macros = sram_macros(design)
+    band_bottom, band_top = band_extent(macros, sizes, top_row + row_height)
+    regions = [("strip below the band", (left, bottom, right, band_bottom), None, strip_max)]
+    for group in range(4):
+        found = group_macros(macros, group)
+        if len(found) != 4:
+            raise DefError(f"group {group} has {len(found)} SRAMs found by name")
+        west = max(macro["x"] + sizes[macro["master"]][0] + macro["halo"][2] for macro in (found["list0"], found["pool0"]))
+        east = min(macro["x"] - macro["halo"][0] for macro in (found["list1"], found["pool1"]))
+        if east <= west:
+            raise DefError(f"group {group} has no channel between its columns' halos")
+        regions.append((f"group {group} channel", (west, band_bottom, east, band_top), channel_min, channel_max))
+
+    free = []
+    for name, region, low, high in regions:
+        area = 0.0
+        for row_x0, row_y, row_x1 in design["rows"]:
+            piece = clip((row_x0, row_y, row_x1, row_y + row_height), region)
+            if piece:
+                blocked = [box for box in (clip(blockage, piece) for blockage in design["blockages"]) if box]
+                area += (piece[2] - piece[0]) * (piece[3] - piece[1]) - union_area(blocked)
+        if area <= 0:
+            raise DefError(f"{name} has no free rows")
+        free.append(area)
+
+    # cells by centre, at their global placement coordinates
+    used = [0.0] * len(regions)
+    outside = [0, 0.0]
+    centred = {}
+    for name, component in design["components"].items():
+        if component["master"].startswith("fakeram"):
+            continue
+        if component["status"] not in PLACED_STATUSES:
+            raise DefError(f"component {name} is not placed in the global placement")
+        if component["master"] not in sizes:
+            raise DefError(f"no LEF size for {component['master']}")
+        width, height = sizes[component["master"]]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x = component["x"] + width / 2
+        y = component["y"] + height / 2
+        index = next((index for index, (_, box, _, _) in enumerate(regions)
+                      if box[0] <= x < box[2] and box[1] <= y < box[3]), None)
+        centred[name] = index
+        if index is None:
+            outside[0] += 1
+            outside[1] += width * height
+        else:
+            used[index] += width * height
+
+    for (name, box, low, high), area, cells in zip(regions, free, used):
+        density = cells / area
+        limits = f"at most {100 * high:.0f} %" if low is None else f"{100 * low:.0f} % to {100 * high:.0f} %"
+        report.check((low is None or density >= low) and density <= high,
+                     f"{name} x {box[0]:.3f} to {box[2]:.3f}, y {box[1]:.3f} to {box[3]:.3f} um: "
+                     f"density {100 * density:.1f} % = {cells:.1f} / {area:.1f} um2, {limits}")
+    print(f"INFO {outside[0]} cells ({outside[1]:.1f} um2) centred outside the strip and the channels")
+
+    # SRAM-side registers of each group
+    for group in range(4):
+        pattern = re.compile(rf"^u_group{group}[./]u_(split_engine|list[01]|pool[01])[./]")
+        count = [0, 0]
+        area = [0.0, 0.0]
+        for name, component in design["components"].items():
+            if not pattern.match(name) or not REGISTER_MASTERS.match(component["master"]):
+                continue
+            inside = centred[name] == group + 1
+            width, height = sizes[component["master"]]
+            count[inside] += 1
+            area[inside] += width * height
+        total = sum(count)
+        share = area[1] / sum(area) if total else 0.0
+        print(f"INFO group {group} SRAM-side registers in its own channel: {count[1]} of {total}, "
+              f"{100 * share:.1f} % of their {sum(area):.1f} um2")
+
+
 def check_chains(report, design, config):
     loads = {}
     drivers = {}
@@ -387,9 +595,11 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the floorplan and placed DEFs to the floorplan and scan targets.")
     parser.add_argument("--floorplan", required=True, help="DEF written after the floorplan")
     parser.add_argument("--placed", required=True, help="DEF written after placement or later")
-    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--config", nargs="+", default=["flow/config.mk"], help="flow settings, later files override earlier ones")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--frozen", help="final DEF of the frozen layout, whose macro placement an ECO keeps")
+    parser.add_argument("--global-placed", help="DEF written after global placement, for the region densities")
+    parser.add_argument("--utilization-target", type=float, default=0.54, help="the specification's utilization at the floorplan")
     args = parser.parse_args()
     report = Report()
     try:
@@ -399,13 +609,17 @@ def main():
             raise DefError("no asap7sc7p5t site in the LEFs")
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
-        check_utilization(report, floorplan, sizes, config)
+        check_utilization(report, floorplan, sizes, config, args.utilization_target)
         check_macros(report, placed, sizes, read_macro_pins(args.lef, "M4"), config)
         if args.frozen:
             check_frozen_macros(report, placed, read_def(args.frozen))
         check_pins(report, placed)
+        if "PIN_EDGE_CLEARANCE" in config:
+            check_pin_spans(report, placed, sizes)
         check_chains(report, placed, config)
         check_layers(report, placed, config)
+        if args.global_placed:
+            check_regions(report, read_def(args.global_placed), sizes, config)
     except (OSError, DefError, KeyError, ValueError) as error:
         print(f"FAIL the check could not run: {error}")
         return 1

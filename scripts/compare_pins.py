@@ -68,15 +68,45 @@ def compare(frozen_dir, other_dir, design):
     return len(frozen_order), len(frozen_pins), misses
 
 
+def signal_order(rows, lef_pins, path):
+    order = {}
+    for name, edge, position, *_ in rows:
+        if lef_pins.get(name, (None, None))[1] in ("POWER", "GROUND"):
+            continue
+        if name in order:
+            raise CompareError(f"{path}: pin {name} is listed twice")
+        order[name] = (edge, int(position))
+    return order
+
+
+def compare_order(frozen_dir, other_dir, design):
+    frozen_size, frozen_pins = read_lef_pins(frozen_dir / f"{design}.lef")
+    other_size, other_pins = read_lef_pins(other_dir / f"{design}.lef")
+    frozen_order = signal_order(read_pin_order(frozen_dir / f"{design}.pins"), frozen_pins, frozen_dir / f"{design}.pins")
+    other_order = signal_order(read_pin_order(other_dir / f"{design}.pins"), other_pins, other_dir / f"{design}.pins")
+    print(f"INFO LEF size {' by '.join(frozen_size)} um frozen, {' by '.join(other_size)} um at this level")
+
+    misses = [f"pin {name} is in one pin order only" for name in sorted(set(frozen_order) ^ set(other_order))]
+    misses += [f"LEF pin {name} is in one abstract only" for name in sorted(set(frozen_pins) ^ set(other_pins))]
+    for name in sorted(set(frozen_order) & set(other_order)):
+        if frozen_order[name] != other_order[name]:
+            misses.append(f"pin {name} is {' '.join(map(str, other_order[name]))} against the frozen {' '.join(map(str, frozen_order[name]))}")
+    return len(frozen_order), misses
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check that a level's pins equal the frozen level's.")
     parser.add_argument("frozen", type=Path, help="hand-off folder of the frozen level")
     parser.add_argument("other", type=Path, help="hand-off folder of the level to check")
     parser.add_argument("--design", required=True)
+    parser.add_argument("--order-only", action="store_true", help="compare only the signal pins' edges and order along each edge")
     arguments = parser.parse_args()
     try:
-        rows, pins, misses = compare(arguments.frozen, arguments.other, arguments.design)
-    except (CompareError, OSError) as error:
+        if arguments.order_only:
+            pins, misses = compare_order(arguments.frozen, arguments.other, arguments.design)
+        else:
+            rows, pins, misses = compare(arguments.frozen, arguments.other, arguments.design)
+    except (CompareError, OSError, ValueError) as error:
         print(f"FAIL: {error}")
         return 1
     for miss in misses[:20]:
@@ -84,7 +114,10 @@ def main():
     if misses:
         print(f"FAIL: {len(misses)} differences from the frozen pins")
         return 1
-    print(f"PASS: {rows} pin positions and {pins} LEF pins equal the frozen level's")
+    if arguments.order_only:
+        print(f"PASS: {pins} pins on the frozen edges in the frozen order")
+    else:
+        print(f"PASS: {rows} pin positions and {pins} LEF pins equal the frozen level's")
     return 0
 
 
