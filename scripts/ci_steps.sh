@@ -21,7 +21,9 @@ step() {
 # SOURCES
 step cases python3 tests/cases/generate.py --check
 
-# The three groups of steps below run side by side and share nothing but the sources.
+# The three groups of steps below run side by side and share nothing but the sources. The
+# frozen level's mutants are the longest chain (elaboration, a bench build and the runs, about
+# eight minutes), so the other two groups run at a lower priority and take the cores it leaves.
 
 # FROZEN LEVEL
 step signoff make ci-signoff &
@@ -31,9 +33,13 @@ step signoff make ci-signoff &
 # levels all read that copy. It is written once here, and make is told with -o to leave it
 # alone in the steps that read it.
 (
+  renice -n 10 -p $BASHPID > /dev/null
   step eco-sources make eco-src
   step eco-signoff make -o eco-src eco-ci &
-  step grade-signoff make -o eco-src grade-ci &
+
+  # Left to its default, the level rule's check list comes out as the lock check alone, because
+  # $(or ...) splits it at its commas. The grade's list is therefore given here.
+  step grade-signoff make -o eco-src grade-ci LEVEL_CI_CHECKS_1200mhz=lock,design,bench &
   step compact-signoff make -o eco-src compact-ci &
   wait
 ) &
@@ -43,6 +49,7 @@ step signoff make ci-signoff &
 # layout and the equivalence check get half the cores, because the sign-off steps run their
 # compiles and simulations on the rest meanwhile.
 (
+  renice -n 10 -p $BASHPID > /dev/null
   threads=$(( $(nproc) / 2 ))
   [ $threads -ge 1 ] || threads=1
   export SYNTH_THREADS=$threads THREADS=$threads EQUIV_THREADS=$threads
