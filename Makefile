@@ -207,7 +207,7 @@ COMPACT_DIR = build/compact
 LEVEL_SOURCE_compact = eco-src
 LEVEL_CI_CHECKS_compact = lock,design
 LEVEL_SETTINGS_compact = SYNTH_DIR=$(COMPACT_DIR)/synth DESIGN_NETLIST=$(COMPACT_DIR)/synth/$(TOP).synth.v
-LEVEL_FLOORPLAN_CHECK_compact = --global-placed $(COMPACT_DIR)/layout/global_place.def
+LEVEL_FLOORPLAN_CHECK_compact = --utilization-target 0.676 --global-placed $(COMPACT_DIR)/layout/global_place.def
 
 $(eval $(call derivative_level,compact,compact))
 
