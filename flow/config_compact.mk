@@ -33,9 +33,9 @@ export PLACE_DENSITY = 0.60
 
 # Region densities that the floorplan check holds at global placement, in cell area over the
 # region's free row area: the strip below the band and each group's channel.
-export DENSITY_STRIP_MAX = 0.58
+export DENSITY_STRIP_MAX = 0.56
 export DENSITY_CHANNEL_MIN = 0.30
-export DENSITY_CHANNEL_MAX = 0.60
+export DENSITY_CHANNEL_MAX = 0.50
 
 # ROUTING
 # The route stage puts back the buffer of any input port that repair has taken off.
