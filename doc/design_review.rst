@@ -541,6 +541,123 @@ section, which hunted faults against the budgets and limits.
        the sizing plan names the free-slot search.
      - run grade-closure
 
+Review of the compact derivative
+================================
+
+The compact derivative was also reviewed twice. Rows 55 to 58 carry findings
+18 to 21 of the plan's review of the derivative. Rows 59 to 65 come from a
+single review of the specification's section Compact derivative, done before
+the level's first layout with only the requirements, the plan, the level's
+limits, its flow settings and floorplan stage, and the floorplan's log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 55
+     - Plan finding 18. With only a die-area goal and ``pin_order`` kept, a
+       2:1 die or the planned die turned upright would pass.
+     - serious
+     - The locked limits carry goals on the die's width and height beside the
+       area, and the floorplan check holds the core and die to the level's
+       settings.
+     - compact sign-off (goals), make compact-checks (floorplan)
+   * - 56
+     - Plan finding 19. The level redraws its bump map, and a configuration
+       without sources would be fed over every M9 strap whatever the chip's
+       bumps are.
+     - moderate
+     - The map is made by the released generator on the compact outline and
+       committed (15 VDD and 24 VSS bumps). The specification gives the count
+       per rail and derives the drop; the level's configuration reads the
+       committed map.
+     - compact sign-off (power, ir)
+   * - 57
+     - Plan finding 20. The area cut falls on the strip below the band, which
+       would reach about 66% local density with the count update in it.
+     - moderate
+     - The placer's density and the pull of the SRAM pins move the SRAM-side
+       logic into the channels. The specification states region targets (strip
+       at most 56%, channels 30% to 50%) and the floorplan check measures them
+       on the global placement, with each group's share of SRAM-side
+       registers in its channel.
+     - make compact-checks (floorplan), run compact-closure
+   * - 58
+     - Plan finding 21. Pin positions are neither defined nor held, and scaled
+       released positions put primitive inputs beside the back of group 0's
+       west column.
+     - low
+     - The floorplan stage spreads each edge's pins in the frozen order, west
+       and east pins below the band, south pins over the core width with
+       ``clk`` first. The floorplan check holds the spans, sign-off keeps
+       ``pin_order``, and the hand-off compares edges and order with the
+       frozen level's.
+     - make compact-checks (floorplan), compact sign-off (frozen), make
+       handoff-compact
+   * - 59
+     - The IR estimate scales the released drop by the bump count, but the
+       drop grows where the die has no bump: the north-east pools are 36 um
+       from the last VDD pad row and 17 um beyond the last VDD strap under a
+       pad. VSS has no estimate.
+     - serious
+     - The specification calls the scaled 1.9% coarse, names the north-east
+       pools as the weak spot and leaves the verdict to sign-off's IR check
+       on the routed layout with the committed map. A drop over 3% would
+       reopen the plan's bump rule.
+     - compact sign-off (power, ir)
+   * - 60
+     - The placer's target density is a spreading goal, not a cap, and 0.60
+       moves only about 170 um2 of cells out of the strip against 0.62.
+     - moderate
+     - Figures corrected. The specification says that the SRAM pins' pull,
+       not the density alone, moves the SRAM-side logic, reports each group's
+       share in its channel, and names a region over the channel by query as
+       the next attempt.
+     - make compact-checks (floorplan), run compact-closure
+   * - 61
+     - Region targets judged only at global placement ignore the 1,150 um2 of
+       repair, tree and hold buffers that come after, most hold buffers in the
+       channels. A channel at 60% would end near 70%.
+     - moderate
+     - The channel maximum is 50% at global placement, and the final
+       densities are given in the measured results.
+     - make compact-checks (floorplan), run compact-closure
+   * - 62
+     - Insertion "should fall" by a trunk 40 um shorter, which saves only a
+       few ps. Overflow and channel pin access had no pass criterion.
+     - moderate
+     - The specification names the clock check on the routed database and the
+       fallbacks (SLVT clock buffers, then a hand-placed trunk). Detailed
+       routing starts only with no global-route overflow.
+     - make compact-checks (clock), run compact-closure
+   * - 63
+     - The strip figures mixed bases: 6,800 um2 over 9,980 um2 is 68%, not
+       66%, a 58% strip target is looser than the plan's 55% of 10,230 um2,
+       and the channels' free rows are 5,100 um2.
+     - low
+     - Figures put on the measured free rows (9,970 and 1,275 um2), 68%
+       stated, strip target 56%.
+     - specification, section Compact derivative
+   * - 64
+     - The derivation at 0.676 is back-computed from the fixed core and shows
+       nothing, and the departure from the released 54% was not stated.
+     - low
+     - The specification derives the die from the area goal, gives 67.48% as
+       the result, and states the departure and the free-row densities.
+     - specification, section Compact derivative; make compact-checks
+       (floorplan)
+   * - 65
+     - The section lacked a test part, the route stage's port-buffer step and
+       the checks that measure insertion, skew and SLVT at this level.
+     - low
+     - Added. Measured results follow the level's sign-off.
+     - specification, section Compact derivative
+
 Credit rule of finding 18
 =========================
 

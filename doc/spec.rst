@@ -1293,3 +1293,260 @@ useful skew and no RTL change. The SLVT share came out at 17.5%, within the
 28% limit, three times the share at 1.0 GHz. Part of it serves the
 ``scan_en`` tree, which the flow times at the grade's period. Hold at FF is the
 thinnest margin, 2.1 ps less than at 1.0 GHz.
+
+Compact derivative
+==================
+
+The compact derivative is the released function at 1.0 GHz on a smaller die,
+for a chip that wants the binner cheaper. It is a sign-off level of its own,
+``jeannette_bin_compact``, beside the frozen level, the ECO level and the
+speed grade, which stay buildable and signed off as they are.
+
+What changes and what does not
+------------------------------
+
+- Function: the ECO level's, that is the frozen RTL with the late change's
+  patch and HOLD_DEPTH 12. The design description, the bench and the
+  constraints are the ECO level's, and the RTL does not change. Synthesis runs
+  again in the level's own folder (``build/compact``) and gives the ECO
+  level's netlist.
+- Clocks, modes and port budgets: as release 1.0 (``clk`` 1.0 ns, ``axi_clk``
+  and ``s_axi_aclk`` 2.0 ns, ``shift`` 10 ns; 450, 500 and 550 ps outside on
+  the primitive, list and trace ports, 1.0 ns each way on the register
+  interface, half the period on test ports). Every other limit is release
+  1.0's as well.
+- Outline: a fixed 3:2 die of 204.930 by 136.620 um (27,997.5 um2), about 20%
+  below the released 34,891 um2. The locked limits hold its width, height and
+  area.
+- Floorplan and all that is laid out on it: SRAM band, channels, placement
+  density, pin positions, power grid, bump map and clock tree. The level's
+  settings are in its own flow configuration.
+- Pins: each pin stays on its frozen edge and in its frozen order along it.
+  Positions differ by design. Sign-off's frozen check keeps ``pin_order``
+  against the frozen final layout, the floorplan check holds the spans below,
+  and the hand-off compares edges and order with the frozen level's.
+
+Outline
+-------
+
+The area goal sets the die, not a utilization. A 3:2 die of about 28,000 um2
+snapped to the site and row grid is 204.930 by 136.620 um, and the released
+core margin of 1.08 um gives the core. Utilization then follows from the
+measured synthesis area:
+
+::
+
+   A_cells  = 7,163.6 um2 (synthesis, scan flip-flops counted)
+   A_sram   = 11,235.8 um2
+   core     202.770 x 134.460 um (3,755 sites by 498 rows) = 27,264.5 um2
+   die      204.930 x 136.620 um = 27,997.5 um2
+   utilization (A_cells + A_sram) / core = 67.48%
+
+The derivative departs on purpose from the 54% that sized release 1.0, since
+its aim is area. Over the free rows alone (the core less the SRAMs, their
+halos and the blocked gaps), standard cells fill about 48% at the floorplan
+and about 55% at the end, against about 35% and 41% at release 1.0. The floorplan stage still prints the released
+derivation at 0.676 beside the fixed core, so that a change of netlist shows. Release 1.0 grew from about 7,190 to 8,200 um2 of
+standard cells through scan, the tree and repair, which would bring the
+derivative to about 71% at the end.
+
+SRAM band and channels
+----------------------
+
+The band keeps the released arrangement: four group clusters from west to
+east, each two rows of two macros, the west column mirrored (MY) and the east
+column unmirrored (R0), so that both columns face their pins into the
+cluster's channel. Pools sit in the upper row, flush with the north core edge,
+and lists below them, next to the group logic. Neighbouring clusters stand
+back to back.
+
+::
+
+   macro columns   8 x 16.72 um                         = 133.76 um
+   core width                                          = 202.77 um
+   four channels   at most (202.77 - 133.76 - 0.4) / 4  = 17.15 um each
+   chosen          17.0 um, snapped to 17.03 um by the site grid
+   row piece       17.03 - 2 x 1.0 um halo               = 15.03 um
+   band            1.080 to 203.344 um, 84.2 um tall
+
+The released 18 um channels and 205.76 um band do not fit a 202.77 um core.
+With 17 um channels every row piece in a channel is 15 um long after the
+halos, long enough for a tap at each end within the 25 um tap distance, and
+the tap script adds taps to any piece that is left short (none on this
+floorplan). The back-to-back
+gaps between clusters (0.128 um) and the 0.506 um sliver between group 3 and
+the east core edge are hard placement blockages. The macros are placed on the
+site grid with their M4 pins on the M4 tracks.
+
+Each channel carries the SRAM input and output registers and the hold buffers
+on the SRAM inputs, about 340 um2 in release 1.0, a quarter of its free area.
+
+Placement regions
+-----------------
+
+The strip below the band is 202.77 um wide and 49.2 um tall (the core's
+south edge to the band's lower halo), 9,970 um2 of rows against 15,075 um2
+at release 1.0. The four channels add 1,275 um2 each, 5,100 um2 in all. With
+only the SRAM registers and hold buffers in the channels, about 6,800 um2 of
+cells would sit in the strip at 68% local density, with the count update
+among them. That is the region to relieve.
+
+We do not fence modules into the channels, because repair and hold buffers
+join no placement group and would be pushed out of a fenced channel, away
+from the SRAM pins that they serve. Instead the placer's target density
+(over cells padded by one site on each side) is 0.60, and the region targets
+below are measured on the global placement. Target density is a spreading
+goal that the placer may overflow by its stopping margin, not a cap: at 0.60
+the strip holds about 5,200 um2 of unpadded cells, only about 170 um2 less
+than at the released 0.62. What moves logic into the channels is the pull of
+the SRAM pins on the logic next to them once the strip is full, which is each
+group's SRAM-side logic: the SRAM wrappers' registers, the split engine's SRAM
+requests, the pool allocation and the SRAM arbitration. The check reports the
+share of those registers that sits in the group's own channel. Should the
+placer not move them, or fill the channels beyond their target, the next
+attempt puts the SRAM-side instances, found by name, in a region over their
+channel.
+
+.. list-table:: Region density targets at global placement
+   :header-rows: 1
+
+   * - Region
+     - Free rows
+     - Target
+   * - strip below the band
+     - 9,970 um2
+     - at most 56%
+   * - channel of each group
+     - 1,275 um2
+     - 30% to 50%
+
+Density is the area of the standard cells whose centres lie in the region
+over the region's free row area, measured by the floorplan check on the
+global placement. About 1,150 um2 of cells arrive after global placement
+(repair, the clock tree and the SRAM input hold buffers), most of the hold
+buffers in the channels, so the channel target leaves about 10 points for
+them. The final densities are given in the measured results.
+
+Pins
+----
+
+Pins keep the frozen level's edges and order: the primitive interface on the
+west edge, the list interface on the east edge and all other ports on the
+south edge, none on the north edge, which the band fills. A pin beside the
+band would reach its register around the back of a macro column, so the west
+and east pins stand beside the 49 um of logic below the band. The floorplan
+stage spreads the pins of each edge evenly over its span in the frozen order,
+each on a track of its layer (M4 on the west and east edges, M5 on the south
+edge), with the frozen shape.
+
+.. list-table:: Pin spans
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span
+     - Pitch
+   * - west
+     - 130
+     - 3.080 to 48.312 um
+     - 0.348 um
+   * - east
+     - 82
+     - 3.080 to 48.312 um
+     - 0.552 um
+   * - south
+     - 161
+     - 3.080 to 201.850 um
+     - 1.235 um
+
+``clk`` is the first south pin, at the west end of the south edge. The spans
+keep 2 um from the core's south corners and from the band's lower halo. The
+floorplan check holds every west and east pin below the band and the south
+pins over at least 90% of the core width.
+
+Power grid and bumps
+--------------------
+
+The grid is the released one, made by the same script: M1 and M2 rails,
+straps on M5, M6 and M7, and the M8 and M9 mesh, offset from the core's
+south-west corner as released. The bump rule is also the released one. VDD
+and VSS each stand on a 40 um grid, VDD offset by 20 um from the die's
+south-west corner in both directions and VSS on the corner, and each bump is a
+16 um pad that feeds the M9 straps of its net beneath it. The map therefore
+follows the outline.
+
+.. list-table:: Bumps
+   :header-rows: 1
+
+   * - Rail
+     - Release 1.0
+     - Compact
+   * - VDD
+     - 24 (6 by 4)
+     - 15 (5 by 3)
+   * - VSS
+     - 24
+     - 24, those on the die edge as part pads
+
+The block's power does not change with the outline: about 64 mW (run
+signoff-final), 48 mW of it in the SRAMs. The SRAM clusters keep their power
+density (12 mW over 50.5 by 84 um, 2.8 W/mm2), so the same current flows
+through fewer VDD bumps. If the drop scaled with the current per bump it
+would be
+
+::
+
+   drop  = 1.21% x 24 / 15 = 1.9% (limit 3%)
+
+That scaling is coarse. An interior bump on the same grid feeds the same
+area as before, and the drop grows where the die has no bump nearby: the
+last VDD pads stand at y = 100 um, 36 um below the north edge where the
+pools of every group sit, and the last VDD straps under a pad end 17 um from
+the east edge at group 3. A sheet model of the M8 and M9 mesh puts the worst
+mesh drop at group 3's pools at several times the released one, so the drop
+may come closer to the 3% limit than 1.9%. VSS has 24 bumps, 12 of them cut
+by the die edge. Sign-off's power and IR check on the routed layout, with the
+committed bump map, decides. The bump rule is the plan's, so a drop over 3%
+would reopen the rule rather than the grid.
+
+Clock tree
+----------
+
+The tree is built as released, from ``clk`` at the west end of the south
+edge. The farthest SRAM clock pin is about 203 + 134 = 337 um away
+(Manhattan), against about 377 um at release 1.0, so insertion (345.3 ps
+late-derated at release 1.0) should fall. A trunk 40 um shorter saves only a few
+picoseconds, since the sinks do not change, and release 1.0 left 4.7 ps. The
+level's clock check (``make compact-checks``) measures insertion and skew on
+the routed database, and sign-off's clock checks judge them. Insertion must
+stay within 350 ps (420 ps on ``axi_clk``) late-derated, skew within 80 ps,
+and port registers get no useful skew. Should insertion miss, the fallbacks
+are SLVT clock buffers, counted in the SLVT share, and then a hand-placed
+trunk.
+
+Timing
+------
+
+The port budgets do not change. Shorter distances help the broadcast bus and
+the paths across the block. Denser placement and narrower channels risk
+detours and congestion, so routing overflow and the SRAM channels' pin
+access are judged at global route. Detailed routing starts only with no
+global-route overflow and setup nearly met. Misses are fixed at their cause,
+in this order: placement density and regions, channel access, sizing,
+threshold voltage on failing paths only, and the tree, with the last misses
+by a scripted stage on the routed database. As at the speed grade, the route
+stage puts back the buffer of any input port that setup repair has taken
+off, because sign-off wants a buffer at every switching port.
+
+Test
+----
+
+The testbench, its cases and the late change's patch are locked, so the
+bench that signs off the ECO level also signs off this level, with the same
+design description. Scan is inserted by the released steps: every flip-flop
+is swapped for a scan flip-flop after the floorplan and the eight chains are
+stitched by location after global placement, so the chains' members differ
+from the ECO level's. The level's own checks (``make compact-checks``) shift
+through every chain, run the four-state reset check, measure the SLVT share
+on the final netlist and the append latency, and run the floorplan and clock
+checks, since the locked limits carry none of these.
