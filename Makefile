@@ -138,6 +138,8 @@ level_settings = STAMP_DIR=build/$(1)/stamps CHECKS_DIR=build/$(1)/checks RTL_FI
   LEVEL_CONFIG=flow/config_$(1).mk LAYOUT_DIR=build/$(1)/layout SCAN_NETLIST=build/$(1)/layout/final.v \
   SCAN_CHAIN_FILE=build/$(1)/layout/scan_chains.txt VT_NETLIST=build/$(1)/layout/final.v $(LEVEL_SETTINGS_$(1))
 
+LEVEL_CI_CHECKS = lock,design,bench
+
 define derivative_level
 .PHONY: $(1)-synth $(1)-place $(1) $(1)-stage $(1)-bench $(1)-ci $(1)-checks signoff-$(1)
 $(1)-synth: $(LEVEL_SOURCE_$(2))
@@ -158,7 +160,7 @@ $(1)-bench: $(LEVEL_SOURCE_$(2))
 	signoff run $$(call level_config,$(2)) --only design,bench --out build/signoff/$(1)-bench
 
 $(1)-ci: $(LEVEL_SOURCE_$(2))
-	signoff run $$(call level_config,$(2)) --only $(or $(LEVEL_CI_CHECKS_$(2)),lock,design,bench) --out build/signoff/$(1)-ci
+	signoff run $$(call level_config,$(2)) --only $(or $(LEVEL_CI_CHECKS_$(2)),$(LEVEL_CI_CHECKS)) --out build/signoff/$(1)-ci
 
 # The floorplan check reads the level's placement against its own floorplan and flow settings.
 $(1)-checks: $(1)

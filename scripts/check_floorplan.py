@@ -160,11 +160,14 @@ def read_def(path):
         for entry in section(text, "BLOCKAGES"):
             if not re.match(r"-\s+PLACEMENT\b", entry):
                 continue
-            # a partial or soft blockage leaves part of its rows placeable, which no check here weighs
-            box = re.fullmatch(r"-\s+PLACEMENT\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            box = re.fullmatch(r"-\s+PLACEMENT\s+(?:\+\s+(SOFT|PARTIAL\s+[\d.]+)\s+)?"
+                               r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
             if not box:
                 raise DefError(f"{path}: unread placement blockage: {entry[:80]}")
-            design["blockages"].append([int(value) / scale for value in box.groups()])
+            # a soft or partial blockage only steers global placement, so its rows stay placeable
+            target = "guides" if box.group(1) else "blockages"
+            design.setdefault("guides", [])
+            design[target].append([int(value) / scale for value in box.groups()[1:]])
     return design
 
 

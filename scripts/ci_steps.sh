@@ -37,9 +37,7 @@ step signoff make ci-signoff &
   step eco-sources make eco-src
   step eco-signoff make -o eco-src eco-ci &
 
-  # Left to its default, the level rule's check list comes out as the lock check alone, because
-  # $(or ...) splits it at its commas. The grade's list is therefore given here.
-  step grade-signoff make -o eco-src grade-ci LEVEL_CI_CHECKS_1200mhz=lock,design,bench &
+  step grade-signoff make -o eco-src grade-ci &
   step compact-signoff make -o eco-src compact-ci &
   wait
 ) &
