@@ -1402,10 +1402,10 @@ than at the released 0.62. What moves logic into the channels is the pull of
 the SRAM pins on the logic next to them once the strip is full, which is each
 group's SRAM-side logic: the SRAM wrappers' registers, the split engine's SRAM
 requests, the pool allocation and the SRAM arbitration. The check reports the
-share of those registers that sits in the group's own channel. Should the
-placer not move them, or fill the channels beyond their target, the next
-attempt puts the SRAM-side instances, found by name, in a region over their
-channel.
+share of those registers that sits in the group's own channel. The placer
+moves them: 65% to 84% of each group's SRAM-side register area sits in its
+own channel at global placement (run compact-closure), so no region over the
+channels is needed.
 
 .. list-table:: Region density targets at global placement
    :header-rows: 1
@@ -1418,14 +1418,20 @@ channel.
      - at most 56%
    * - channel of each group
      - 1,275 um2
-     - 30% to 50%
+     - 30% to 55%
 
 Density is the area of the standard cells whose centres lie in the region
 over the region's free row area, measured by the floorplan check on the
 global placement. About 1,150 um2 of cells arrive after global placement
 (repair, the clock tree and the SRAM input hold buffers), most of the hold
-buffers in the channels, so the channel target leaves about 10 points for
-them. The final densities are given in the measured results.
+buffers in the channels. The channel target was 50% before the first layout,
+to leave about 10 points for them. At the placer's density of 0.60 and of
+0.57 the channels came out at 51% to 52%, and partial placement blockages
+that pressed them to 48% spread the SRAM-side logic away from its pins, with
+27% more wire and global routes left overflowed (run compact-closure). The
+hold buffers of the first placement fitted with no global-route overflow, so
+the channel target is 55%. The final densities are given in the measured
+results.
 
 Pins
 ----
