@@ -156,6 +156,14 @@ The earlier DEF reader took ``STEP 5A 0`` as a step of 5 database units and pass
 placement with it. Rows and placement blockages are now read whole, and a line that does not parse
 stops the check.
 
-Not checked here: the region densities and the SRAM-side register shares on a compact global
-placement, which did not exist yet, and the order-only comparison on a real compact hand-off
-folder.
+The region densities and the SRAM-side register shares were then measured on the compact level's
+global placement (run compact-closure), where the first channel target of 50% failed all four
+channels at 51.2% to 52.4%.
+
+The order-only comparison first ran on the real compact hand-off folder with 201 misses such as
+``MISS pin list_data[10] is east 13 against the frozen east 32``, although the order was kept: the
+``.pins`` table numbers the supply pins on an edge too, and the frozen edges carry more of them.
+The comparison now ranks each signal pin among the signal pins of its edge. It then passed on the
+compact, grade and ECO folders, and a copy of the compact folder with ``list_data[3]`` and
+``list_data[4]`` swapped failed with ``MISS pin list_data[3] is east 7 against the frozen east 6``
+and ``FAIL: 2 differences from the frozen pins``.

@@ -76,7 +76,14 @@ def signal_order(rows, lef_pins, path):
         if name in order:
             raise CompareError(f"{path}: pin {name} is listed twice")
         order[name] = (edge, int(position))
-    return order
+    # the supply pins on an edge take order numbers too, so each signal pin is ranked again
+    # among the signal pins of its edge
+    ranked = {}
+    for edge in sorted({edge for edge, _ in order.values()}):
+        names = sorted((name for name in order if order[name][0] == edge), key=lambda name: order[name][1])
+        for rank, name in enumerate(names, 1):
+            ranked[name] = (edge, rank)
+    return ranked
 
 
 def compare_order(frozen_dir, other_dir, design):
