@@ -118,9 +118,11 @@ Hand-off
 
 ``make handoff`` writes the views of each level from its own routed database:
 ``build/handoff/frozen/`` from the signed-off layout, ``build/handoff/eco/``
-from the ECO's and ``build/handoff/1200mhz/`` from the speed grade's.
-``make handoff-frozen``, ``make handoff-eco`` and ``make handoff-1200mhz``
-build one level each. Every level carries the same file names.
+from the ECO's, ``build/handoff/1200mhz/`` from the speed grade's and
+``build/handoff/compact/`` from the compact derivative's. ``make
+handoff-frozen``, ``handoff-eco``, ``handoff-1200mhz`` and ``handoff-compact``
+build one level each, and ``make handoff-view-check`` compares each level's
+timing views with its block. Every level carries the same file names.
 
 .. list-table::
    :header-rows: 1
@@ -324,3 +326,63 @@ For the chip, only the clocks and the views change:
   constraints are the released ones.
 - The timing views, netlist and SPEF are the grade's own, and must not be
   mixed with a released level's. Each SRAM is taken at 3.6 mW at 1.2 GHz.
+
+Compact derivative
+==================
+
+The compact derivative ``jeannette_bin_compact`` is the ECO level's function
+at 1.0 GHz on a smaller die. Function, clocks, modes, port budgets and
+constraints are those of the ECO level, so the chip's constraints and
+software do not change. What changes is the footprint.
+
+.. list-table:: Footprint against the released levels
+   :header-rows: 1
+
+   * - Item
+     - Released levels
+     - Compact derivative
+   * - die
+     - 228.312 x 152.820 um
+     - 204.930 x 136.620 um
+   * - core margin
+     - 1.08 um
+     - 1.08 um
+   * - SRAM band
+     - north edge, channels of 18.0 um
+     - north edge, channels of 17.03 um, 84.2 um tall
+   * - west pins (130, M4)
+     - 2.0 to 132.1 um
+     - 3.3 to 48.2 um, pitch 0.348 um
+   * - east pins (82, M4)
+     - 25.2 to 150.2 um
+     - 3.4 to 48.0 um, pitch 0.552 um
+   * - south pins (161, M5)
+     - 7.1 to 188.5 um
+     - 3.7 to 201.2 um, pitch 1.235 um
+   * - VDD bumps
+     - 24
+     - 15
+   * - VSS bumps
+     - 24
+     - 24
+
+Every pin keeps its edge and its place in the order along that edge, and
+``clk`` stays the first pin at the west end of the south edge, so the chip's
+routing to the block keeps its topology while the positions scale. The west
+and east pins stand below the SRAM band, beside the logic that they serve.
+No pin is on the north edge. ``make handoff-compact`` compares the level's pin
+edges and order with the frozen level's and fails on any difference. Its LEF
+has the smaller size, so the chip cannot swap the derivative into a released
+level's spot.
+
+The bump map follows the released rule on the smaller die: VDD and VSS each on
+a 40 um grid, VDD offset by 20 um from the die's south-west corner and VSS on
+the corner, each bump a 16 um pad over the M9 straps of its net. The chip's
+bump plan must match ``jeannette_bin.bumps`` of the level's own folder, since
+the power analysis was fed at those points.
+
+The hand-off is written into ``build/handoff/compact/`` with the same file
+names as the other levels. Its GDS, LEF, netlist, SPEF files, Liberty views,
+pin order, scan chains and bump map are the level's own and must not be mixed
+with those of another level. The SDC files are the released ones, written out
+with the level's own reference register.

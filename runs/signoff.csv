@@ -29,6 +29,21 @@ jeannette_bin_1200mhz,setup_slack_ns,0.034442
 jeannette_bin_1200mhz,synth_cells,37944
 jeannette_bin_1200mhz,timed_endpoints,60342
 jeannette_bin_1200mhz,wire_length_um,367627
+jeannette_bin_compact,bench_cycles,14606
+jeannette_bin_compact,bench_sustained_rate,0.768
+jeannette_bin_compact,cell_area_um2,8156.53
+jeannette_bin_compact,core_area_um2,27264.5
+jeannette_bin_compact,die_area_um2,27997.5
+jeannette_bin_compact,excepted_endpoints,5110
+jeannette_bin_compact,exceptions,10
+jeannette_bin_compact,hold_slack_ns,0.006007
+jeannette_bin_compact,max_delays_ns,13
+jeannette_bin_compact,period_ns,1
+jeannette_bin_compact,power_mw,63.81
+jeannette_bin_compact,setup_slack_ns,0.045967
+jeannette_bin_compact,synth_cells,38009
+jeannette_bin_compact,timed_endpoints,60341
+jeannette_bin_compact,wire_length_um,349776
 jeannette_bin_eco,bench_cycles,14606
 jeannette_bin_eco,bench_sustained_rate,0.768
 jeannette_bin_eco,cell_area_um2,8196.48
