@@ -2,6 +2,63 @@
 Jeannette-BIN release notes
 ============================
 
+Release 1.2
+===========
+
+Release 1.2 adds the compact derivative, ``jeannette_bin_compact``, to the three levels of
+release 1.1, which are unchanged. The derivative is the ECO level's function at 1.0 GHz, with
+the ECO level's design description and constraints, laid out anew on a die of 204.930 by
+136.620 um, 20% below the released die.
+
+Contents
+--------
+
+- Everything of release 1.1, with the same RTL, patch, bench, cases, constraints and flow
+  scripts of the frozen level, the ECO level and the grade. The grade and the derivative now
+  share one set of make rules, with the grade's settings and stamps unchanged.
+- The derivative's flow settings ``flow/config_compact.mk`` (fixed core, 17 um SRAM channels,
+  placer density 0.60, region density targets) and its floorplan stage
+  ``flow/floorplan_compact.tcl``, which runs the released floorplan steps on the smaller outline
+  and spreads every signal pin over its edge's span below the SRAM band in the frozen order.
+  The route stage puts back port buffers as at the grade.
+- Its sign-off configuration ``signoff/jeannette_bin_compact.toml``, which includes the locked
+  limits of its name (with goals on the die's width, height and area), its own bump map
+  ``signoff/jeannette_bin_compact.bumps.toml`` (15 VDD and 24 VSS bumps) and a [frozen] table
+  that keeps the frozen level's pin order.
+- Its hand-off views in ``build/handoff/compact`` (``make handoff-compact``), with the same files
+  as the other levels; the hand-off compares pin edges and order with the frozen level's, and
+  ``make handoff-view-check`` now compares the views of every level with its block.
+- The floorplan check holds the derivative's core, die, pin spans and region densities at global
+  placement. CI runs its groups of steps side by side.
+- The specification's section Compact derivative, integration notes, its review (rows 55 to 65 of
+  the design review), and the run records compact-closure and compact-signoff.
+
+Checks
+------
+
+- The derivative's sign-off run (compact-signoff, commit 2abe900) gave SIGNOFF PASS with 29
+  checks passed, the goals and the frozen check among them, and recorded its figures in
+  runs/signoff.csv. Its own checks passed: floorplan (outline, band, pin spans, region
+  densities), clock insertion and skew, scan shift through the eight chains, four-state reset,
+  threshold-voltage share and append latency.
+- Figures: setup +46.0 ps at SS, hold +6.0 ps at FF, ``clk`` insertion 318.0 ps late-derated,
+  skew 32.3 ps, SLVT 4.0%, power 63.8 mW and IR drop 1.28% (both estimates), 49,371 placed
+  cells, 71.5% utilization.
+- RELEASE_RUN_ITEM
+- CI took 11.4 minutes from a fresh clone of commit 3a1bb7f, on 7 of the 15 cores.
+
+Skipped or left open
+--------------------
+
+- The channel density target at global placement was raised from 50% to 55% after three
+  placements (run compact-closure); at the final layout the channels hold 58% to 60% of their
+  rows.
+- Hold at FF has 6.0 ps of margin at the derivative, into an SRAM chip enable.
+- The derivative's bench is the ECO level's, so the gaps listed for it hold here too.
+- The IR estimate in the specification (1.9%, by the bump count) was coarse; sign-off read 1.28%.
+  Both rest on the SRAM's typical-only view.
+- The typical corner's timing view is written but not compared, at any level.
+
 Release 1.1
 ===========
 

@@ -1556,3 +1556,66 @@ from the ECO level's. The level's own checks (``make compact-checks``) shift
 through every chain, run the four-state reset check, measure the SLVT share
 on the final netlist and the append latency, and run the floorplan and clock
 checks, since the locked limits carry none of these.
+
+Measured results
+----------------
+
+The level closed with the released flow scripts, its own settings and floorplan stage, and the
+port buffer step of the grade. The placer's density was kept at 0.60 after three placements
+(run compact-closure), and its sign-off run (run compact-signoff, commit 2abe900) gave SIGNOFF
+PASS.
+
+.. list-table:: Compact derivative, measured
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Measured
+   * - die
+     - 204.930 x 136.620 um, at most 28,000 um2
+     - 204.930 x 136.620 um, 27,998 um2
+   * - utilization
+     - 67.6% at the floorplan, about 71% at the end
+     - 67.48% and 71.5%
+   * - strip at global placement
+     - at most 56%
+     - 49.3% (52.7% at the final layout, fill excluded)
+   * - channels at global placement
+     - 30% to 55%
+     - 51.2% to 52.4% (58.1% to 60.3% at the final layout)
+   * - SRAM-side registers in their own channel
+     - reported
+     - 65% to 84% of each group's register area
+   * - setup, SS
+     - at least 0
+     - +46.0 ps (hold-queue read pointer into the stage slot)
+   * - hold, FF
+     - at least 0
+     - +6.0 ps (SRAM chip enable)
+   * - ``clk`` insertion, late-derated
+     - at most 350 ps
+     - 318.0 ps (302.9 ps plain), skew 32.3 ps
+   * - ``axi_clk`` insertion, late-derated
+     - at most 420 ps
+     - 304.6 ps, skew 9.7 ps
+   * - SLVT
+     - at most 28%
+     - 4.0%
+   * - static IR drop
+     - at most 3%
+     - 1.28% VDD, 1.18% VSS at group 2's pools (estimate)
+   * - power
+     - none
+     - 63.8 mW (estimate)
+   * - cells
+     - as synthesized
+     - 38,009 synthesized, 49,371 placed
+   * - global route
+     - no overflow
+     - 0 overflow, tightest spot 80% of capacity in group 2's channel
+
+Insertion fell by 27 ps against the ECO level, more than the shorter trunk alone explains,
+because the tree also reaches a denser placement. The IR drop came out below the 1.9% that the
+bump count suggested, with its worst point at group 2's pools rather than at the north-east
+corner. Setup has 40 ps less than at the ECO level, on the same hold-queue read path, and hold at
+FF 1 ps less, into an SRAM input.

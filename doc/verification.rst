@@ -592,6 +592,18 @@ synthesized and final netlists, append latency, threshold-voltage share,
 floorplan with the SRAMs held to the frozen placement, and clock insertion and
 skew.
 
+Compact derivative
+==================
+
+The compact derivative's design description is the ECO level's, from the same patched copy, so
+its bench is the ECO level's run and is not run again for it. Its sign-off run (run
+compact-signoff) runs the bench with the rest, and CI runs only the lock and design checks on
+it. Its scan chains are stitched anew by location, so the own checks run on its netlists: scan
+shift through the eight chains, four-state reset on the synthesized and final netlists, append
+latency and threshold-voltage share. The floorplan check also holds its core and die, the pin
+spans below the SRAM band and the region densities at global placement, and the clock check
+measures insertion and skew on its routed database.
+
 What is not checked
 ===================
 

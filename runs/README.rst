@@ -182,3 +182,39 @@ taps and fill. Each run has a short record beside this file.
      - 0
      - 0
      - 8174 / 8196 / 8458
+   * - compact-closure attempt 1
+     - b732c0c
+     - compact derivative, placer density 0.60, to global route; kept
+     - +16.8
+     - 0
+     - +14.7
+     - 0
+     - n/a
+     - n/a
+   * - compact-closure attempt 2
+     - b732c0c with density 0.57 (not committed)
+     - compact derivative, to global route
+     - +15.6
+     - 0
+     - +15.0
+     - 0
+     - n/a
+     - n/a
+   * - compact-closure attempt 3
+     - b732c0c with partial channel blockages (not committed)
+     - compact derivative, to global route; 27% more wire
+     - +78.0
+     - 0
+     - +14.3
+     - 281
+     - n/a
+     - n/a
+   * - compact-signoff
+     - 2abe900
+     - compact derivative, whole sign-off with ``--record``, SIGNOFF PASS; hand-off
+     - +46.0
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 8157
