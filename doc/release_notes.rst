@@ -44,7 +44,7 @@ Checks
 - Figures: setup +46.0 ps at SS, hold +6.0 ps at FF, ``clk`` insertion 318.0 ps late-derated,
   skew 32.3 ps, SLVT 4.0%, power 63.8 mW and IR drop 1.28% (both estimates), 49,371 placed
   cells, 71.5% utilization.
-- RELEASE_RUN_ITEM
+- The release run of release 1.2 is listed in runs/ once it has ended.
 - CI took 11.4 minutes from a fresh clone of commit 3a1bb7f, on 7 of the 15 cores.
 
 Skipped or left open

@@ -32,7 +32,7 @@ Release 1.2 adds a fourth level to release 1.1's three:
   (`signoff/jeannette_bin_compact.bumps.toml`, 15 VDD bumps), flow settings
   (`flow/config_compact.mk`) and build folder (`build/compact`).
 
-The RTL is unchanged since release 1.0. All four levels are signed off. RELEASE_RUN_TEXT
+The RTL is unchanged since release 1.0. Each level was signed off in a sign-off run of its own (runs/README.rst); the release run of release 1.2 is listed in runs/ once it has ended.
 
 The release notes (doc/release_notes.rst) list what each release contains, how it was checked,
 and what was skipped or is left open.
