@@ -44,7 +44,11 @@ Checks
 - Figures: setup +46.0 ps at SS, hold +6.0 ps at FF, ``clk`` insertion 318.0 ps late-derated,
   skew 32.3 ps, SLVT 4.0%, power 63.8 mW and IR drop 1.28% (both estimates), 49,371 placed
   cells, 71.5% utilization.
-- The release run of release 1.2 is listed in runs/ once it has ended.
+- The release run release-1.2 built commit 3a1bb7f from a clean checkout with an empty build
+  folder by ``make signoff handoff handoff-view-check SIGNOFF_FLAGS=--release`` in 110 minutes
+  and gave SIGNOFF PASS for ``jeannette_bin``, ``jeannette_bin_eco``, ``jeannette_bin_1200mhz``
+  and ``jeannette_bin_compact``, each with its record check. The own checks passed at all four
+  levels, and the hand-off and view check of every level passed (runs/release-1.2.rst).
 - CI took 11.4 minutes from a fresh clone of commit 3a1bb7f, on 7 of the 15 cores.
 
 Skipped or left open

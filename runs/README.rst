@@ -218,3 +218,13 @@ taps and fill. Each run has a short record beside this file.
      - 0
      - 0
      - 8157
+   * - release-1.2
+     - 3a1bb7f
+     - all four levels from a clean checkout, whole sign-off with ``--release``, SIGNOFF PASS at
+       all four; hand-off and view check of every level
+     - +86.9 / +86.6 / +34.4 / +46.0
+     - 0
+     - +7.0 / +7.0 / +4.9 / +6.0
+     - 0
+     - 0
+     - 8174 / 8196 / 8458 / 8157

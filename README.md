@@ -32,7 +32,15 @@ Release 1.2 adds a fourth level to release 1.1's three:
   (`signoff/jeannette_bin_compact.bumps.toml`, 15 VDD bumps), flow settings
   (`flow/config_compact.mk`) and build folder (`build/compact`).
 
-The RTL is unchanged since release 1.0. Each level was signed off in a sign-off run of its own (runs/README.rst); the release run of release 1.2 is listed in runs/ once it has ended.
+The RTL is unchanged since release 1.0. All four levels are signed off. The release run `release-1.2`
+(runs/release-1.2.rst) built commit 3a1bb7f from a clean checkout with an empty build folder by
+`make signoff handoff handoff-view-check SIGNOFF_FLAGS=--release` in 110 minutes, and gave
+`SIGNOFF PASS` for `jeannette_bin` (29 checks passed), `jeannette_bin_eco` (30),
+`jeannette_bin_1200mhz` (30) and `jeannette_bin_compact` (30), each with its record check
+against runs/signoff.csv. The own checks passed at all four levels, and the hand-off of every
+level was written and its timing views compared with its block. The derivative's figures were
+recorded in its own sign-off run `compact-signoff` (runs/compact-signoff.rst), since sign-off
+records only outside a release run.
 
 The release notes (doc/release_notes.rst) list what each release contains, how it was checked,
 and what was skipped or is left open.
