@@ -49,7 +49,8 @@ Checks
   and gave SIGNOFF PASS for ``jeannette_bin``, ``jeannette_bin_eco``, ``jeannette_bin_1200mhz``
   and ``jeannette_bin_compact``, each with its record check. The own checks passed at all four
   levels, and the hand-off and view check of every level passed (runs/release-1.2.rst).
-- CI took 11.4 minutes from a fresh clone of commit 3a1bb7f, on 7 of the 15 cores.
+- CI took 6.1 minutes from a fresh clone of commit fd030c5 (11.4 minutes for 3a1bb7f on 7 of
+  the 15 cores beside the release run).
 
 Skipped or left open
 --------------------

@@ -112,9 +112,9 @@ floorplan and threshold-voltage checks, the equivalence of the placed netlist wi
 `signoff run --early` on the placed DEF). The bench runs once for each distinct design
 description. The frozen level's bench stands for itself; the ECO level's stands for the ECO
 level and the compact derivative, which share one design description (`build/eco/src`); the
-grade's runs at 0.833 ns and stands for the grade. CI took 11.4 minutes (684 s, 12 steps passed)
-on a fresh clone of commit 3a1bb7f with an empty HOME, on 7 of this machine's 15 cores while a
-release run used the rest.
+grade's runs at 0.833 ns and stands for the grade. CI took 6.1 minutes (368 s, 12 steps passed)
+on a fresh clone of commit fd030c5 with an empty HOME on this machine's 15 cores, and 11.4
+minutes on a clone of 3a1bb7f on 7 cores while a release run used the rest.
 
 Other targets:
 
