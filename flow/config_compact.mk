@@ -31,6 +31,20 @@ STAGE_INPUTS_floorplan = flow/floorplan.tcl $(PIN_ORDER_DEF)
 # can't hold at it moves into the channel rows, next to the SRAM pins that it drives.
 export PLACE_DENSITY = 0.60
 
+# Spare cells for changes in metal alone, in islands of a fixed mix on a grid of columns by rows
+# over the strip below the band and a column in each SRAM channel. The floorplan check limits the
+# distance from a cell's centre to the nearest edge of an island, which is about a micron less
+# than to the grid point (20.9 um in the strip, 21.7 um in a channel).
+export SPARE_CELLS = 1
+export SPARE_MIX = SDFHx1_ASAP7_75t_R:2 NAND2xp5_ASAP7_75t_R:2 NOR2xp67_ASAP7_75t_R:2 INVx1_ASAP7_75t_R:2 \
+  AOI22xp5_ASAP7_75t_R:1 OAI22xp5_ASAP7_75t_R:1 AO21x1_ASAP7_75t_R:1 XOR2xp5_ASAP7_75t_R:1 BUFx2_ASAP7_75t_R:2 \
+  TIELOx1_ASAP7_75t_R:1 TIEHIx1_ASAP7_75t_R:1
+export SPARE_STRIP_COLUMNS = 8
+export SPARE_STRIP_ROWS = 3
+export SPARE_CHANNEL_ISLANDS = 3
+export SPARE_DISTANCE_MAX = 21.0
+STAGE_INPUTS_place = flow/spares.tcl
+
 # Region densities that the floorplan check holds at global placement, in cell area over the
 # region's free row area: the strip below the band and each group's channel. The channels come
 # out near 52% whatever the placer's density; pressing them lower by partial blockages cost a

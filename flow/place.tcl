@@ -7,6 +7,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # FIRST PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# Spare cells take their places before the chains are stitched, so that their flops join them.
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
+  source flow/spares.tcl
+}
+
 source flow/scan_stitch.tcl
 
 # TIMING-DRIVEN PLACEMENT

@@ -228,3 +228,13 @@ taps and fill. Each run has a short record beside this file.
      - 0
      - 0
      - 8174 / 8196 / 8458 / 8157
+   * - compact-spares
+     - 14bc430 with the spare islands (not committed)
+     - compact derivative with 36 spare islands, to the final layout and the level's checks;
+       flow figures, no sign-off
+     - +34.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 8345

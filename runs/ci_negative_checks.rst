@@ -167,3 +167,102 @@ The comparison now ranks each signal pin among the signal pins of its edge. It t
 compact, grade and ECO folders, and a copy of the compact folder with ``list_data[3]`` and
 ``list_data[4]`` swapped failed with ``MISS pin list_data[3] is east 7 against the frozen east 6``
 and ``FAIL: 2 differences from the frozen pins``.
+
+Metal-only ECO checks
+---------------------
+
+The metal-only ECO stage (run metal-eco-layout) stops on a start database whose logic is not as
+the change expects, on a DEF line that its splice script can't read, on wiring that is open or
+breaks a rule after the splice, and on any difference outside the changed nets. Each check was
+run once on a damaged input and failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - damage
+     - what stopped it
+   * - ``_56367_/A1``, the read multiplexer's input from ``status[4]`` QN, disconnected in a copy
+       of the compact final database
+     - ``ECO: u_registers.status\[4\]$_DFF_P_/QN has no load but the scan chain, so STATUS bit 4
+       has no read path``
+   * - the stage run on the frozen final database, whose ``counter_clear`` QN reaches an AND3
+     - ``ECO: u_registers.counter_clear$_SDFF_PP0_/QN reaches 0 AND2 gates, not the one that
+       forms the counters' clear``
+   * - ``MASK 2`` written into one wire of the patched DEF
+     - ``def_splice: ...: net _00001_: can't read NEW M3 MASK 2 ( 139869 11259 ) ( * 11385 )``
+   * - ``_20200_`` renamed in the routed DEF
+     - ``def_splice: ...: no net _20200_``
+   * - one VIA34 of ``_20200_`` removed from the spliced DEF
+     - ``ECO: the spliced layout has 5 wiring faults``
+   * - a patch of ``status_stalled_next`` on M4 stretched 48 nm north
+     - ``ECO: the spliced layout has routing violations, see final_drc.rpt`` (min width and
+       rectangle-only faults on that net)
+   * - one M3 point of the clock net ``clknet_leaf_452_clk`` moved 36 nm in the final DEF
+     - ``net clknet_leaf_452_clk differs``
+   * - ``spare_05_buf_1`` moved 1 mm east in the final DEF
+     - ``COMPONENTS differs: - spare_05_buf_1 ... FIXED ( 140832 9450 ) FS ; | ... FIXED (
+       1140832 9450 ) FS ;``
+
+The undamaged files passed.
+
+Spare-cell checks
+-----------------
+
+The floorplan check now holds the compact level's spare cells (*Jeannette-BIN specification*,
+section Spare cells and a metal-only ECO). With ``--spare-islands`` it reads the placed DEF for
+the island count against the specification's and against the grid settings, the mix of every
+island against ``SPARE_MIX``, the FIXED status, an island's spread (at most 4 um each way) and
+the largest distance from a standard cell's centre to the nearest island against
+``SPARE_DISTANCE_MAX``. With ``--spares-final`` it counts the spares again in a final DEF, by
+island and master, and holds each to its placed location. CI's compact floorplan check reaches
+the first through ``LEVEL_FLOORPLAN_CHECK_compact``, and ``make compact-checks`` adds the second
+from ``LEVEL_FINAL_CHECK_compact``.
+
+We damaged copies of the level's ``place.def`` and ``final.def`` (run compact-spares) and of
+``flow/config_compact.mk`` in a scratch folder. The undamaged inputs gave ``0 misses`` with 36
+islands, 19.278 um as the largest distance and 576 spare cells in the final layout. The frozen
+level's call and the ECO level's call on the frozen final DEF, which take neither option, still
+gave ``0 misses``. Each damaged input failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - damage
+     - FAIL line
+   * - ``spare_07_xor2_1`` removed from ``place.def``
+     - ``FAIL island 07 in the strip below the band at (191.241, 9.315): 15 cells, 2.322 x 1.350
+       um: XOR2xp5_ASAP7_75t_R 0 of 1``
+   * - ``spare_12_nand2_1`` moved 30 um north
+     - ``FAIL island 12 in the strip below the band at (115.128, 40.380): 16 cells, 3.024 x 30.540
+       um: spread over 3.024 x 30.540 um, more than 4 um``
+   * - every cell of island 05 removed
+     - ``FAIL 35 spare islands (the specification's 36; the settings give 36, ...)`` and ``FAIL
+       largest distance from a standard cell to an island 26.568 um (_38943_ to island 06), at most
+       21 um``, besides two chain lines, since chain 4 lost the island's flops
+   * - island 21 written PLACED instead of FIXED
+     - ``FAIL island 21 ...: 16 cells not FIXED (spare_21_ao21_1 PLACED, spare_21_aoi22_1 PLACED,
+       spare_21_buf_1 PLACED, ...)``
+   * - ``SPARE_DISTANCE_MAX = 15.0``
+     - ``FAIL largest distance from a standard cell to an island 19.278 um (_39108_ to island 25),
+       at most 15 um``
+   * - ``SPARE_STRIP_COLUMNS = 7``
+     - ``FAIL 36 spare islands (the specification's 36; the settings give 33, 7 x 3 in the strip
+       and 3 in each of 4 channels)``
+   * - ``--spare-islands 35``
+     - ``FAIL 36 spare islands (the specification's 35; the settings give 36, ...)``
+   * - ``NOR2xp67_ASAP7_75t_R:3`` in ``SPARE_MIX``
+     - ``FAIL island 00 ...: NOR2xp67_ASAP7_75t_R 2 of 3``, and the same for every island
+   * - ``SPARE_MIX`` removed
+     - ``FAIL the check could not run: SPARE_MIX is not set in the flow configuration``
+   * - ``spare_20_sdfh_2`` resized to ``SDFHx2`` in ``final.def``
+     - ``FAIL final island 20: SDFHx1_ASAP7_75t_R 1 of 2, SDFHx2_ASAP7_75t_R 1 not in the mix``
+       and ``FAIL 35 final islands hold the whole mix of 16 cells, 576 spare cells in all``
+   * - ``spare_31_buf_1`` removed from ``final.def``
+     - ``FAIL final island 31: BUFx2_ASAP7_75t_R 1 of 2, spare_31_buf_1 lost``
+   * - ``spare_03_inv_1`` moved 1.08 um east in ``final.def``
+     - ``FAIL final island 03: spare_03_inv_1 FIXED at (91.584, 9.45) FS, placed FIXED at
+       (90.504, 9.45) FS``
+   * - ``--spares-final`` naming a file that does not exist
+     - ``FAIL the check could not run: [Errno 2] No such file or directory: ...``
+
+Each run took about 6 s.

@@ -12,6 +12,9 @@ TOP_SIGNAL_LAYER = 7
 BUFFER_MASTERS = re.compile(r"^(BUF|INV|HB)")
 REGISTER_MASTERS = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 PLACED_STATUSES = ("PLACED", "FIXED", "FIRM", "COVER")
+SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
+PHYSICAL_MASTERS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+ISLAND_SPAN = 4.0  # um each way, against about 3 by 2 um for a legalized island
 
 
 class DefError(Exception):
@@ -21,7 +24,7 @@ class DefError(Exception):
 def read_config(paths):
     settings = {}
     for path in paths:
-        for line in Path(path).read_text().splitlines():
+        for line in Path(path).read_text().replace("\\\n", " ").splitlines():
             match = re.match(r"^export\s+(\w+)\s*(\?=|:=|=)\s*(.*?)\s*(?:#.*)?$", line)
             if not match:
                 continue
@@ -92,6 +95,35 @@ def section(text, name):
     return [entry.strip() for entry in match.group(1).split(";") if entry.strip().startswith("-")]
 
 
+def read_components(text, path, scale):
+    components = {}
+    for entry in section(text, "COMPONENTS"):
+        match = re.match(r"-\s+(\S+)\s+(\S+)(?:.*?\+\s+(PLACED|FIXED|FIRM|COVER|UNPLACED)\s*(?:\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+))?)?", entry, re.S)
+        if not match:
+            raise DefError(f"{path}: unread component: {entry[:80]}")
+        name, master, status, x, y, orient = match.groups()
+        if status in PLACED_STATUSES and x is None:
+            raise DefError(f"{path}: component {unescape(name)} is {status} without a location: {entry[:120]}")
+        halo = re.search(r"\+\s+HALO\s+(?:SOFT\s+)?(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", entry)
+        components[unescape(name)] = {
+            "master": master,
+            "status": status,
+            "x": int(x) / scale if x else None,
+            "y": int(y) / scale if y else None,
+            "orient": orient,
+            "halo": [int(value) / scale for value in halo.groups()] if halo else None,
+        }
+    return components
+
+
+def read_def_components(path):
+    text = Path(path).read_text()
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
+    if not units:
+        raise DefError(f"{path}: no UNITS")
+    return read_components(text, path, float(units.group(1)))
+
+
 def read_def(path):
     text = Path(path).read_text()
     design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "blockages": [], "routed_layers": set(), "tracks": {}}
@@ -115,22 +147,7 @@ def read_def(path):
     if not design["rows"]:
         raise DefError(f"{path}: no rows")
 
-    for entry in section(text, "COMPONENTS"):
-        match = re.match(r"-\s+(\S+)\s+(\S+)(?:.*?\+\s+(PLACED|FIXED|FIRM|COVER|UNPLACED)\s*(?:\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+))?)?", entry, re.S)
-        if not match:
-            raise DefError(f"{path}: unread component: {entry[:80]}")
-        name, master, status, x, y, orient = match.groups()
-        if status in PLACED_STATUSES and x is None:
-            raise DefError(f"{path}: component {unescape(name)} is {status} without a location: {entry[:120]}")
-        halo = re.search(r"\+\s+HALO\s+(?:SOFT\s+)?(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", entry)
-        design["components"][unescape(name)] = {
-            "master": master,
-            "status": status,
-            "x": int(x) / scale if x else None,
-            "y": int(y) / scale if y else None,
-            "orient": orient,
-            "halo": [int(value) / scale for value in halo.groups()] if halo else None,
-        }
+    design["components"] = read_components(text, path, scale)
 
     for entry in section(text, "PINS"):
         name = re.match(r"-\s+(\S+)", entry).group(1)
@@ -433,17 +450,13 @@ def union_area(boxes):
     return area
 
 
-def check_regions(report, design, sizes, config):
-    strip_max = make_number(config, "DENSITY_STRIP_MAX")
-    channel_min = make_number(config, "DENSITY_CHANNEL_MIN")
-    channel_max = make_number(config, "DENSITY_CHANNEL_MAX")
-
-    # regions: the strip below the band, then one channel per group between its columns' halos
+def logic_regions(design, sizes):
+    # the strip below the band, then one channel per group between its columns' halos
     row_height = sizes["asap7sc7p5t"][1]
     left, bottom, right, top_row = core_box(design)
     macros = sram_macros(design)
     band_bottom, band_top = band_extent(macros, sizes, top_row + row_height)
-    regions = [("strip below the band", (left, bottom, right, band_bottom), None, strip_max)]
+    regions = [("strip below the band", (left, bottom, right, band_bottom))]
     for group in range(4):
         found = group_macros(macros, group)
         if len(found) != 4:
@@ -452,7 +465,143 @@ def check_regions(report, design, sizes, config):
         east = min(macro["x"] - macro["halo"][0] for macro in (found["list1"], found["pool1"]))
         if east <= west:
             raise DefError(f"group {group} has no channel between its columns' halos")
-        regions.append((f"group {group} channel", (west, band_bottom, east, band_top), channel_min, channel_max))
+        regions.append((f"group {group} channel", (west, band_bottom, east, band_top)))
+    return regions
+
+
+def cell_box(component, sizes):
+    if component["master"] not in sizes:
+        raise DefError(f"no LEF size for {component['master']}")
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return component["x"], component["y"], component["x"] + width, component["y"] + height
+
+
+def read_mix(config):
+    mix = {}
+    for entry in make_variable(config, "SPARE_MIX").split():
+        master, _, count = entry.partition(":")
+        if not count.isdigit():
+            raise DefError(f"SPARE_MIX entry {entry} is not MASTER:COUNT")
+        mix[master] = mix.get(master, 0) + int(count)
+    return mix
+
+
+def spare_islands(components):
+    islands = {}
+    for name, component in components.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            islands.setdefault(match.group(1), {})[name] = component
+    return islands
+
+
+def mix_misses(cells, mix):
+    found = {}
+    for component in cells.values():
+        found[component["master"]] = found.get(component["master"], 0) + 1
+    misses = [f"{master} {found.get(master, 0)} of {count}" for master, count in mix.items() if found.get(master, 0) != count]
+    misses += [f"{master} {count} not in the mix" for master, count in found.items() if master not in mix]
+    return misses
+
+
+def configured_islands(config, regions):
+    columns = int(make_number(config, "SPARE_STRIP_COLUMNS"))
+    rows = int(make_number(config, "SPARE_STRIP_ROWS"))
+    per_channel = int(make_number(config, "SPARE_CHANNEL_ISLANDS"))
+    channels = len(regions) - 1
+    return columns * rows + channels * per_channel, f"{columns} x {rows} in the strip and {per_channel} in each of {channels} channels"
+
+
+def check_spares(report, design, sizes, config, expected):
+    mix = read_mix(config)
+    limit = make_number(config, "SPARE_DISTANCE_MAX")
+    islands = spare_islands(design["components"])
+    regions = logic_regions(design, sizes)
+    grid, layout = configured_islands(config, regions)
+    report.check(len(islands) == expected == grid,
+                 f"{len(islands)} spare islands (the specification's {expected}; the settings give {grid}, {layout})")
+
+    boxes = {}
+    for island, cells in sorted(islands.items()):
+        misses = mix_misses(cells, mix)
+        unplaced = [name for name, component in cells.items() if component["status"] not in PLACED_STATUSES]
+        if unplaced:
+            report.check(False, f"island {island}: {len(unplaced)} cells not placed, such as {unplaced[0]}")
+            continue
+        loose = sorted(f"{name} {component['status']}" for name, component in cells.items() if component["status"] != "FIXED")
+        if loose:
+            misses.append(f"{len(loose)} cells not FIXED ({', '.join(loose[:3])}{', ...' if len(loose) > 3 else ''})")
+        corners = [cell_box(component, sizes) for component in cells.values()]
+        box = (min(c[0] for c in corners), min(c[1] for c in corners), max(c[2] for c in corners), max(c[3] for c in corners))
+        if box[2] - box[0] > ISLAND_SPAN or box[3] - box[1] > ISLAND_SPAN:
+            misses.append(f"spread over {box[2] - box[0]:.3f} x {box[3] - box[1]:.3f} um, more than {ISLAND_SPAN:g} um")
+        boxes[island] = box
+        x = (box[0] + box[2]) / 2
+        y = (box[1] + box[3]) / 2
+        region = next((name for name, area in regions if area[0] <= x < area[2] and area[1] <= y < area[3]), "outside the regions")
+        report.check(not misses, f"island {island} in the {region} at ({x:.3f}, {y:.3f}): {len(cells)} cells, "
+                     f"{box[2] - box[0]:.3f} x {box[3] - box[1]:.3f} um" + (": " + ", ".join(misses) if misses else ""))
+    if not boxes:
+        raise DefError("no spare island is placed")
+
+    # every standard cell's centre to the nearest edge of an island
+    farthest = (0.0, None, None)
+    for name, component in design["components"].items():
+        if component["master"].startswith("fakeram") or PHYSICAL_MASTERS.match(component["master"]) or SPARE_NAME.match(name):
+            continue
+        if component["status"] not in PLACED_STATUSES:
+            raise DefError(f"component {name} is not placed")
+        x0, y0, x1, y1 = cell_box(component, sizes)
+        x = (x0 + x1) / 2
+        y = (y0 + y1) / 2
+        distance, island = min((max(box[0] - x, 0.0, x - box[2]) + max(box[1] - y, 0.0, y - box[3]), island)
+                               for island, box in boxes.items())
+        if distance > farthest[0]:
+            farthest = (distance, name, island)
+    distance, name, island = farthest
+    report.check(distance <= limit, f"largest distance from a standard cell to an island {distance:.3f} um "
+                 f"({name} to island {island}), at most {limit:g} um")
+
+
+def check_final_spares(report, placed, final, config, expected):
+    mix = read_mix(config)
+    start = spare_islands(placed)
+    islands = spare_islands(final)
+    missing = sorted(set(start) - set(islands))
+    report.check(len(islands) == expected and not missing,
+                 f"{len(islands)} spare islands in the final layout, {expected} expected" +
+                 (": missing " + ", ".join(missing) if missing else ""))
+    total = 0
+    for island, cells in sorted(islands.items()):
+        misses = mix_misses(cells, mix)
+        for name, component in cells.items():
+            before = start.get(island, {}).get(name)
+            where = (component["status"], component["x"], component["y"], component["orient"])
+            if before is None:
+                misses.append(f"{name} is not in the placed layout")
+            elif where != (before["status"], before["x"], before["y"], before["orient"]):
+                misses.append(f"{name} {where[0]} at ({where[1]}, {where[2]}) {where[3]}, "
+                              f"placed {before['status']} at ({before['x']}, {before['y']}) {before['orient']}")
+        misses += [f"{name} lost" for name in sorted(set(start.get(island, {})) - set(cells))]
+        total += len(cells)
+        if misses:
+            report.check(False, f"final island {island}: " + ", ".join(misses[:6]) +
+                         (f" and {len(misses) - 6} more" if len(misses) > 6 else ""))
+    complete = sum(1 for cells in islands.values() if not mix_misses(cells, mix))
+    report.check(complete == expected == len(islands),
+                 f"{complete} final islands hold the whole mix of {sum(mix.values())} cells, {total} spare cells in all")
+
+
+def check_regions(report, design, sizes, config):
+    strip_max = make_number(config, "DENSITY_STRIP_MAX")
+    channel_min = make_number(config, "DENSITY_CHANNEL_MIN")
+    channel_max = make_number(config, "DENSITY_CHANNEL_MAX")
+
+    row_height = sizes["asap7sc7p5t"][1]
+    regions = [(name, box, None if index == 0 else channel_min, strip_max if index == 0 else channel_max)
+               for index, (name, box) in enumerate(logic_regions(design, sizes))]
 
     free = []
     for name, region, low, high in regions:
@@ -603,6 +752,8 @@ def main():
     parser.add_argument("--frozen", help="final DEF of the frozen layout, whose macro placement an ECO keeps")
     parser.add_argument("--global-placed", help="DEF written after global placement, for the region densities")
     parser.add_argument("--utilization-target", type=float, default=0.54, help="the specification's utilization at the floorplan")
+    parser.add_argument("--spare-islands", type=int, help="the specification's count of spare-cell islands, held at placement")
+    parser.add_argument("--spares-final", help="final DEF in which the spare islands are counted again")
     args = parser.parse_args()
     report = Report()
     try:
@@ -623,6 +774,14 @@ def main():
         check_layers(report, placed, config)
         if args.global_placed:
             check_regions(report, read_def(args.global_placed), sizes, config)
+        if args.spare_islands is not None:
+            check_spares(report, placed, sizes, config, args.spare_islands)
+        if args.spares_final:
+            expected = args.spare_islands
+            if expected is None:
+                expected, layout = configured_islands(config, logic_regions(placed, sizes))
+                print(f"INFO {expected} spare islands expected from the settings, {layout}")
+            check_final_spares(report, placed["components"], read_def_components(args.spares_final), config, expected)
     except (OSError, DefError, KeyError, ValueError) as error:
         print(f"FAIL the check could not run: {error}")
         return 1
