@@ -36,6 +36,7 @@ FORCE:
 include tools/synth.mk
 -include tools/layout.mk
 -include tools/eco_layout.mk
+-include tools/metal_eco_layout.mk
 include tools/equiv.mk
 include tools/sim.mk
 
@@ -82,6 +83,7 @@ signoff: gds check-vt check-floorplan check-clock check-scan check-xreset check-
 	$(MAKE) signoff-eco
 	$(MAKE) signoff-grade
 	$(MAKE) signoff-compact
+	$(MAKE) signoff-metal-eco
 
 # ECO LEVEL
 # The late change is a patch applied to a copy of the frozen sources and a layout stage on the
@@ -130,7 +132,8 @@ signoff-eco: eco-checks
 # A level sets LEVEL_SOURCE_<level> (the rule that writes its design description),
 # LEVEL_SETTINGS_<level> (its own make settings, its synthesis folder among them) and
 # LEVEL_FLOORPLAN_CHECK_<level> (its floorplan check's own arguments), and may set
-# LEVEL_SDC_<level> (its flow constraints) and LEVEL_CI_CHECKS_<level>.
+# LEVEL_SDC_<level> (its flow constraints), LEVEL_CI_CHECKS_<level> and LEVEL_FINAL_CHECK_<level>
+# (arguments of the floorplan check that read the final layout, which CI does not build).
 level_dir = build/$(1)
 level_layout = build/$(1)/layout
 level_config = signoff/$(TOP)_$(1).toml
@@ -167,7 +170,7 @@ $(1)-checks: $(1)
 	$$(MAKE) check-vt check-scan check-xreset check-latency global-place-def $$(call level_settings,$(2))
 	python3 scripts/check_floorplan.py --floorplan $$(call level_layout,$(2))/floorplan.def \
 	  --placed $$(call level_layout,$(2))/place.def --config flow/config.mk flow/config_$(2).mk \
-	  --lef $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS) $(LEVEL_FLOORPLAN_CHECK_$(2))
+	  --lef $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS) $(LEVEL_FLOORPLAN_CHECK_$(2)) $(LEVEL_FINAL_CHECK_$(2))
 	CLOCK_DB=$$(call level_layout,$(2))/route.odb FLOW_SDC=$$(or $$(LEVEL_SDC_$(2)),$$(FLOW_SDC)) $$(PNR) -exit scripts/check_clock.tcl
 
 signoff-$(1): $(1)-checks
@@ -204,12 +207,16 @@ $(eval $(call derivative_level,grade,$(GRADE)))
 # The released function at 1.0 GHz on a smaller die. Its design description and constraints are
 # the ECO level's, so its bench is the ECO level's and CI runs only the lock and design checks on
 # it; its synthesis, in a folder of its own, is the ECO level's run again. Its floorplan check also holds the outline, pin spans and region
-# densities at global placement that the specification gives.
+# densities at global placement that the specification gives, and the spare-cell islands at
+# placement. The level's checks count the islands again in the final layout, since a stage after
+# placement may resize or remove a spare flop, which carries no dont-touch.
 COMPACT_DIR = build/compact
 LEVEL_SOURCE_compact = eco-src
 LEVEL_CI_CHECKS_compact = lock,design
 LEVEL_SETTINGS_compact = SYNTH_DIR=$(COMPACT_DIR)/synth DESIGN_NETLIST=$(COMPACT_DIR)/synth/$(TOP).synth.v
-LEVEL_FLOORPLAN_CHECK_compact = --utilization-target 0.676 --global-placed $(COMPACT_DIR)/layout/global_place.def
+LEVEL_FLOORPLAN_CHECK_compact = --utilization-target 0.676 --global-placed $(COMPACT_DIR)/layout/global_place.def \
+  --spare-islands 36
+LEVEL_FINAL_CHECK_compact = --spares-final $(COMPACT_DIR)/layout/final.def
 
 $(eval $(call derivative_level,compact,compact))
 
@@ -220,6 +227,51 @@ compact-bumps:
 	{ echo "# Written by 'make compact-bumps' from the bump map of flow/grid.tcl on the compact outline."; \
 	  cat $(COMPACT_DIR)/layout/bumps.toml; } > signoff/$(TOP)_compact.bumps.toml
 
+# METAL-ONLY ECO LEVEL
+# The stall-accounting change is made in metal alone on the compact level's routed final database,
+# by rewiring spare cells that its layout placed. The patched copy of the sources is written by
+# eco/eco.mk, and sign-off proves the ECO's netlist equal to the synthesis of that copy. The
+# checks run the released scripts on the ECO's own files against the compact level's, whose scan
+# chains the ECO leaves as they are.
+METAL_ECO_DIR = build/metal_eco
+METAL_ECO_LAYOUT_DIR ?= $(METAL_ECO_DIR)/layout
+METAL_ECO_CONFIG = signoff/$(TOP)_metal_eco.toml
+METAL_ECO_DESIGN = $(METAL_ECO_SRC)/design.json
+METAL_ECO_RTL_FILES = $$(python3 -c "import json; print(' '.join(json.load(open('$(METAL_ECO_DESIGN)'))['files']))")
+METAL_ECO_LEVEL = SYNTH_DIR=$(METAL_ECO_DIR)/synth STAMP_DIR=$(METAL_ECO_DIR)/stamps CHECKS_DIR=$(METAL_ECO_DIR)/checks \
+  RTL_FILES="$(METAL_ECO_RTL_FILES)" SCAN_NETLIST=$(METAL_ECO_LAYOUT_DIR)/final.v \
+  SCAN_CHAIN_FILE=$(COMPACT_DIR)/layout/scan_chains.txt VT_NETLIST=$(METAL_ECO_LAYOUT_DIR)/final.v
+
+# The floorplan check holds the ECO's final DEF to the compact level's floorplan, settings and
+# arguments, less its global placement, and its SRAMs to the compact final layout. It counts the
+# spare cells again: the ECO connects the cells that it takes but removes none, so every island
+# keeps its whole mix.
+METAL_ECO_FLOORPLAN_CHECK = $(filter-out --global-placed %/global_place.def,$(LEVEL_FLOORPLAN_CHECK_compact)) \
+  --frozen $(COMPACT_DIR)/layout/final.def --spares-final $(METAL_ECO_LAYOUT_DIR)/final.def
+
+.PHONY: metal-eco metal-eco-synth metal-eco-checks metal-eco-bench metal-eco-ci signoff-metal-eco
+metal-eco-synth: metal-eco-src
+	$(MAKE) synth $(METAL_ECO_LEVEL)
+
+metal-eco: compact metal-eco-synth
+	$(MAKE) metal-eco-layout
+
+metal-eco-bench: metal-eco-src
+	signoff run $(METAL_ECO_CONFIG) --only design,bench --out build/signoff/metal-eco-bench
+
+metal-eco-ci: metal-eco-src
+	signoff run $(METAL_ECO_CONFIG) --only lock,design,bench --out build/signoff/metal-eco-ci
+
+metal-eco-checks: metal-eco
+	$(MAKE) check-vt check-scan check-xreset check-latency $(METAL_ECO_LEVEL)
+	python3 scripts/check_floorplan.py --floorplan $(COMPACT_DIR)/layout/floorplan.def \
+	  --placed $(METAL_ECO_LAYOUT_DIR)/final.def --config flow/config.mk flow/config_compact.mk \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(METAL_ECO_FLOORPLAN_CHECK)
+	CLOCK_DB=$(METAL_ECO_LAYOUT_DIR)/final.odb $(PNR) -exit scripts/check_clock.tcl
+
+signoff-metal-eco: metal-eco-checks
+	signoff run $(METAL_ECO_CONFIG) $(SIGNOFF_FLAGS)
+
 # CI
 CI_CHECKS = lock,design,bench,coverage,mutants
 
@@ -229,3 +281,15 @@ ci:
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci
+
+# CI also places the compact level and holds that placement to the compact floorplan check, with
+# the arguments that compact-checks gives it, and to the early sign-off checks.
+.PHONY: compact-floorplan-check compact-early
+compact-floorplan-check: compact-place
+	$(MAKE) global-place-def $(call level_settings,compact)
+	python3 scripts/check_floorplan.py --floorplan $(COMPACT_DIR)/layout/floorplan.def \
+	  --placed $(COMPACT_DIR)/layout/place.def --config flow/config.mk flow/config_compact.mk \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LEVEL_FLOORPLAN_CHECK_compact)
+
+compact-early: compact-place
+	signoff run $(call level_config,compact) --early $(COMPACT_DIR)/layout/place.def --out build/signoff/compact-early

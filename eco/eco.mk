@@ -1,18 +1,19 @@
-# LATE CHANGE: SECOND TRACE GROUP
-# The frozen sources are copied to build/eco/src and patched there, so that the frozen design
-# still rebuilds from rtl/ and tb/ as they are.
+# PATCHED SOURCES
+# A change after the freeze is made to a copy of the frozen sources, so that the frozen design
+# still rebuilds from rtl/ and tb/ as they are. The copy gets a design description of its own,
+# with its paths and any bench runs that the patches add.
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-ECO_SRC = build/eco/src
-ECO_PATCH = eco/trace_group.patch
 
-.PHONY: eco-src
-eco-src:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl models model tb $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	patch -p1 --forward --batch --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$(ECO_PATCH)
-	@if find $(ECO_SRC) -name '*.rej' | grep -q .; then echo "eco-src: rejected hunks"; exit 1; fi
+# $(call patched_sources,FOLDER,PATCHES,EXTRA_RUNS)
+define patched_sources
+	rm -rf $(1)
+	mkdir -p $(1)/tests
+	cp -r rtl models model tb $(1)/
+	cp -r tests/cases $(1)/tests/
+	for patch in $(abspath $(2)); do \
+	  patch -p1 --forward --batch --no-backup-if-mismatch -d $(1) -i $$patch || exit 1; \
+	done
+	@if find $(1) -name '*.rej' | grep -q .; then echo "$@: rejected hunks"; exit 1; fi
 	python3 -c 'import json, sys; \
 	  source = sys.argv[1] + "/"; \
 	  design = json.load(open("design.json")); \
@@ -21,8 +22,28 @@ eco-src:
 	  bench["files"] = [source + name for name in bench["files"]]; \
 	  bench["inc"] = [source + name for name in bench["inc"]]; \
 	  bench["data"] = [source + name for name in bench["data"]]; \
+	  bench["plusargs"] += sys.argv[2:]; \
 	  design["model"] = source + design["model"]; \
-	  json.dump(design, open(source + "design.json", "w"), indent=2)' $(ECO_SRC)
+	  json.dump(design, open(source + "design.json", "w"), indent=2)' $(1) $(3)
+endef
+
+# LATE CHANGE: SECOND TRACE GROUP
+ECO_SRC = build/eco/src
+ECO_PATCH = eco/trace_group.patch
+
+.PHONY: eco-src
+eco-src:
+	$(call patched_sources,$(ECO_SRC),$(ECO_PATCH))
+
+# METAL-ONLY ECO: STALL ACCOUNTING
+# The stall-accounting change goes onto the released function, so its patch follows the trace
+# group's. The bench part of the patch adds the run of the request's cases.
+METAL_ECO_SRC = build/metal_eco/src
+METAL_ECO_PATCH = eco/stall_accounting.patch
+
+.PHONY: metal-eco-src
+metal-eco-src:
+	$(call patched_sources,$(METAL_ECO_SRC),$(ECO_PATCH) $(METAL_ECO_PATCH),+test=stalls)
 
 # TRACE BIT SELECTION
 # A gate model of one group and register traces of the frozen bench feed the selection. The

@@ -19,44 +19,53 @@ step() {
 }
 
 # SOURCES
+# eco-src empties build/eco/src before it writes it again, and the ECO, grade and compact levels
+# all read that copy. It is written once here, and make is told with -o to leave it alone in the
+# steps that read it. The metal-only ECO patches a copy of its own.
 step cases python3 tests/cases/generate.py --check
+step eco-sources make eco-src
 
-# The three groups of steps below run side by side and share nothing but the sources. The
-# frozen level's mutants are the longest chain (elaboration, a bench build and the runs, about
-# eight minutes), so the other two groups run at a lower priority and take the cores it leaves.
+# Synthesis, layout and the equivalence check take four threads whatever the machine's size, so
+# that CI loads every machine alike and leaves the other cores to the sign-off steps.
+export SYNTH_THREADS=4 THREADS=4 EQUIV_THREADS=4
+
+# The three groups of steps below run side by side. The frozen level's mutants are the longest
+# chain (elaboration, a bench build and the runs, about eight minutes), so the other two groups
+# run at a lower priority and take the cores it leaves.
 
 # FROZEN LEVEL
 step signoff make ci-signoff &
 
-# RELEASED FUNCTION
-# eco-src empties build/eco/src before it writes it again, and the ECO, grade and compact
-# levels all read that copy. It is written once here, and make is told with -o to leave it
-# alone in the steps that read it.
+# RELEASED FUNCTION AND ITS METAL-ONLY ECO
 (
   renice -n 10 -p $BASHPID > /dev/null
-  step eco-sources make eco-src
   step eco-signoff make -o eco-src eco-ci &
-
   step grade-signoff make -o eco-src grade-ci &
   step compact-signoff make -o eco-src compact-ci &
+  step metal-eco-signoff make metal-eco-ci &
   wait
 ) &
 
 # FLOW THROUGH PLACEMENT
-# These steps share build/synth and build/layout, so they keep their order. Synthesis, the
-# layout and the equivalence check get half the cores, because the sign-off steps run their
-# compiles and simulations on the rest meanwhile.
+# The frozen level's steps share build/layout and its stamps, so they keep their order. The
+# compact level takes its pin order from the frozen final layout, which is finished first. Its
+# steps then run beside the frozen level's equivalence and early checks, with make told by -o to
+# leave the frozen layout alone.
 (
   renice -n 10 -p $BASHPID > /dev/null
-  threads=$(( $(nproc) / 2 ))
-  [ $threads -ge 1 ] || threads=1
-  export SYNTH_THREADS=$threads THREADS=$threads EQUIV_THREADS=$threads
   step synth make synth
   step place make place
   step floorplan-check make check-floorplan
   step threshold-voltage make check-vt
+  step final make final
+  (
+    step compact-place make -o eco-src -o final compact-place
+    step compact-floorplan-check make -o eco-src -o final compact-floorplan-check
+    step compact-early make -o eco-src -o final compact-early
+  ) &
   step equiv make equiv
   step early make early
+  wait
 ) &
 
 wait
@@ -65,8 +74,8 @@ wait
 passed=0
 failed=0
 failures=""
-for name in cases signoff eco-sources eco-signoff grade-signoff compact-signoff \
-  synth place floorplan-check threshold-voltage equiv early; do
+for name in cases eco-sources signoff eco-signoff grade-signoff compact-signoff metal-eco-signoff \
+  synth place floorplan-check threshold-voltage final equiv early compact-place compact-floorplan-check compact-early; do
   if [ "$(cat build/ci/$name.status 2>/dev/null)" = passed ]; then
     passed=$((passed + 1))
   else

@@ -86,31 +86,32 @@ def signal_order(rows, lef_pins, path):
     return ranked
 
 
-def compare_order(frozen_dir, other_dir, design):
+def compare_order(frozen_dir, other_dir, design, base):
     frozen_size, frozen_pins = read_lef_pins(frozen_dir / f"{design}.lef")
     other_size, other_pins = read_lef_pins(other_dir / f"{design}.lef")
     frozen_order = signal_order(read_pin_order(frozen_dir / f"{design}.pins"), frozen_pins, frozen_dir / f"{design}.pins")
     other_order = signal_order(read_pin_order(other_dir / f"{design}.pins"), other_pins, other_dir / f"{design}.pins")
-    print(f"INFO LEF size {' by '.join(frozen_size)} um frozen, {' by '.join(other_size)} um at this level")
+    print(f"INFO LEF size {' by '.join(frozen_size)} um {base}, {' by '.join(other_size)} um at this level")
 
     misses = [f"pin {name} is in one pin order only" for name in sorted(set(frozen_order) ^ set(other_order))]
     misses += [f"LEF pin {name} is in one abstract only" for name in sorted(set(frozen_pins) ^ set(other_pins))]
     for name in sorted(set(frozen_order) & set(other_order)):
         if frozen_order[name] != other_order[name]:
-            misses.append(f"pin {name} is {' '.join(map(str, other_order[name]))} against the frozen {' '.join(map(str, frozen_order[name]))}")
+            misses.append(f"pin {name} is {' '.join(map(str, other_order[name]))} against the {base} {' '.join(map(str, frozen_order[name]))}")
     return len(frozen_order), misses
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check that a level's pins equal the frozen level's.")
-    parser.add_argument("frozen", type=Path, help="hand-off folder of the frozen level")
+    parser = argparse.ArgumentParser(description="Check that a level's pins equal those of the level it keeps them from.")
+    parser.add_argument("frozen", type=Path, help="hand-off folder of the level whose pins are kept, the frozen one by default")
     parser.add_argument("other", type=Path, help="hand-off folder of the level to check")
     parser.add_argument("--design", required=True)
     parser.add_argument("--order-only", action="store_true", help="compare only the signal pins' edges and order along each edge")
+    parser.add_argument("--base", default="frozen", help="name of the level whose pins are kept, for the messages")
     arguments = parser.parse_args()
     try:
         if arguments.order_only:
-            pins, misses = compare_order(arguments.frozen, arguments.other, arguments.design)
+            pins, misses = compare_order(arguments.frozen, arguments.other, arguments.design, arguments.base)
         else:
             rows, pins, misses = compare(arguments.frozen, arguments.other, arguments.design)
     except (CompareError, OSError, ValueError) as error:
@@ -119,12 +120,12 @@ def main():
     for miss in misses[:20]:
         print(f"MISS {miss}")
     if misses:
-        print(f"FAIL: {len(misses)} differences from the frozen pins")
+        print(f"FAIL: {len(misses)} differences from the {arguments.base} pins")
         return 1
     if arguments.order_only:
-        print(f"PASS: {pins} pins on the frozen edges in the frozen order")
+        print(f"PASS: {pins} pins on the {arguments.base} edges in the {arguments.base} order")
     else:
-        print(f"PASS: {rows} pin positions and {pins} LEF pins equal the frozen level's")
+        print(f"PASS: {rows} pin positions and {pins} LEF pins equal the {arguments.base} level's")
     return 0
 
 
