@@ -73,23 +73,29 @@ check-placed:
 
 # HAND-OFF
 # Each level is written from its own layout folder into build/handoff/LEVEL: the frozen design
-# from the main layout, the ECO, the speed grade and the compact derivative from their own. The
-# released levels and the derivative take the same constraints; the speed grade takes its own
-# functional constraints. The derivative has its own bump map, and keeps only the frozen pin
-# edges and order, since its outline is smaller.
+# from the main layout, the ECO, the speed grade, the compact derivative and its metal-only ECO
+# from their own. The released levels and the derivative take the same constraints; the speed
+# grade takes its own functional constraints. The derivative has its own bump map, and keeps only
+# the frozen pin edges and order, since its outline is smaller. The metal-only ECO takes the
+# derivative's bump map, and its pins must equal the derivative's in shape and place, so the
+# derivative is written before it.
 HANDOFF_LEVEL ?= frozen
 HANDOFF_LAYOUT_frozen = $(LAYOUT_DIR)
 HANDOFF_LAYOUT_eco = build/eco/layout
 HANDOFF_LAYOUT_1200mhz = build/1200mhz/layout
 HANDOFF_LAYOUT_compact = build/compact/layout
-HANDOFF_LEVELS = frozen eco 1200mhz compact
+HANDOFF_LAYOUT_metal_eco = build/metal_eco/layout
+HANDOFF_LEVELS = frozen eco 1200mhz compact metal_eco
 HANDOFF_LAYOUT = $(HANDOFF_LAYOUT_$(HANDOFF_LEVEL))
 HANDOFF_ROOT = build/handoff
 HANDOFF_OUT = $(HANDOFF_ROOT)/$(HANDOFF_LEVEL)
 HANDOFF_WORK = $(HANDOFF_OUT)/work
 HANDOFF_BUMPS_compact = signoff/$(DESIGN_NAME)_compact.bumps.toml
+HANDOFF_BUMPS_metal_eco = $(HANDOFF_BUMPS_compact)
 HANDOFF_BUMPS = $(or $(HANDOFF_BUMPS_$(HANDOFF_LEVEL)),signoff/$(DESIGN_NAME).bumps.toml)
 HANDOFF_PIN_COMPARE_compact = --order-only
+HANDOFF_PIN_BASE_metal_eco = compact
+HANDOFF_PIN_BASE = $(or $(HANDOFF_PIN_BASE_$(HANDOFF_LEVEL)),frozen)
 HANDOFF_SDC_func_1200mhz = constraints/$(DESIGN_NAME)_1200mhz.func.sdc
 handoff_source_sdc = $(or $(HANDOFF_SDC_$(1)_$(HANDOFF_LEVEL)),constraints/$(DESIGN_NAME).$(1).sdc)
 
@@ -165,9 +171,9 @@ handoff-level: $(HANDOFF_LAYOUT)/final.gds
 	@cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_OUT)/$(DESIGN_NAME).gds
 	@cp $(HANDOFF_LAYOUT)/final.v $(HANDOFF_OUT)/$(DESIGN_NAME).v
 	@if [ $(HANDOFF_LEVEL) != frozen ]; then \
-	  echo "hand-off $(HANDOFF_LEVEL): pins and pin order against the frozen level"; \
-	  python3 scripts/compare_pins.py $(HANDOFF_ROOT)/frozen $(HANDOFF_OUT) --design $(DESIGN_NAME) \
-	    $(HANDOFF_PIN_COMPARE_$(HANDOFF_LEVEL)) || exit 1; \
+	  echo "hand-off $(HANDOFF_LEVEL): pins and pin order against the $(HANDOFF_PIN_BASE) level"; \
+	  python3 scripts/compare_pins.py $(HANDOFF_ROOT)/$(HANDOFF_PIN_BASE) $(HANDOFF_OUT) --design $(DESIGN_NAME) \
+	    --base $(HANDOFF_PIN_BASE) $(HANDOFF_PIN_COMPARE_$(HANDOFF_LEVEL)) || exit 1; \
 	fi
 	@ls -l $(HANDOFF_OUT)
 
