@@ -293,3 +293,14 @@ compact-floorplan-check: compact-place
 
 compact-early: compact-place
 	signoff run $(call level_config,compact) --early $(COMPACT_DIR)/layout/place.def --out build/signoff/compact-early
+
+# The levels that CI does not place are held to their constraints on their synthesized netlists.
+.PHONY: eco-early grade-early metal-eco-early
+eco-early: eco-synth
+	signoff run $(ECO_CONFIG) --early $(ECO_DIR)/synth/$(TOP).synth.v --out build/signoff/eco-early
+
+grade-early: grade-synth
+	signoff run $(call level_config,$(GRADE)) --early $(GRADE_DIR)/synth/$(TOP).synth.v --out build/signoff/grade-early
+
+metal-eco-early: metal-eco-synth
+	signoff run $(METAL_ECO_CONFIG) --early $(METAL_ECO_DIR)/synth/$(TOP).synth.v --out build/signoff/metal-eco-early

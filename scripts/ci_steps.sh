@@ -40,9 +40,16 @@ step signoff make ci-signoff &
 (
   renice -n 10 -p $BASHPID > /dev/null
   step eco-signoff make -o eco-src eco-ci &
-  step grade-signoff make -o eco-src grade-ci &
   step compact-signoff make -o eco-src compact-ci &
-  step metal-eco-signoff make metal-eco-ci &
+  (
+    step grade-signoff make -o eco-src grade-ci
+    step grade-early make -o eco-src -o grade-src grade-early
+  ) &
+  (
+    step metal-eco-signoff make metal-eco-ci
+    step metal-eco-early make -o metal-eco-src metal-eco-early
+  ) &
+  step eco-early make -o eco-src eco-early &
   wait
 ) &
 
@@ -74,7 +81,8 @@ wait
 passed=0
 failed=0
 failures=""
-for name in cases eco-sources signoff eco-signoff grade-signoff compact-signoff metal-eco-signoff \
+for name in cases eco-sources signoff eco-signoff eco-early grade-signoff grade-early compact-signoff \
+  metal-eco-signoff metal-eco-early \
   synth place floorplan-check threshold-voltage final equiv early compact-place compact-floorplan-check compact-early; do
   if [ "$(cat build/ci/$name.status 2>/dev/null)" = passed ]; then
     passed=$((passed + 1))
