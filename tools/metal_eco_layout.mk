@@ -1,0 +1,43 @@
+# METAL-ONLY ECO LAYOUT
+# The stall-accounting change is wired from the compact level's spare cells on its final layout.
+# The changed nets are routed in a session of their own from the DEF, with every other net held
+# as special wiring, and only their wiring is spliced back, so no other wire moves. The held nets
+# are written into the DEF that the route session reads.
+METAL_ECO_START_DIR ?= build/compact/layout
+METAL_ECO_LAYOUT_DIR ?= build/metal_eco/layout
+METAL_ECO_SCRIPTS = flow/metal_eco.tcl flow/metal_eco_timing.tcl flow/metal_eco_route.tcl flow/metal_eco_final.tcl \
+  scripts/def_splice.py
+
+$(eval $(call content_stamp,metal_eco,$(METAL_ECO_SCRIPTS)))
+
+define metal_eco_session
+	@echo "layout: metal eco $(1)"
+	@$(2) LAYOUT_DIR=$(METAL_ECO_LAYOUT_DIR) $(PNR_RUN) $(3) > $(METAL_ECO_LAYOUT_DIR)/$(1).log 2>&1 || \
+	  { tail -30 $(METAL_ECO_LAYOUT_DIR)/$(1).log; exit 1; }
+	@! grep -E '\[WARNING $(SDC_UNMATCHED)\]' $(METAL_ECO_LAYOUT_DIR)/$(1).log || \
+	  { echo "layout: metal eco $(1) read constraints that match nothing"; exit 1; }
+endef
+
+$(METAL_ECO_LAYOUT_DIR)/final.odb $(METAL_ECO_LAYOUT_DIR)/final.def $(METAL_ECO_LAYOUT_DIR)/final.v &: \
+  $(METAL_ECO_START_DIR)/final.odb $(METAL_ECO_START_DIR)/final.def $(call stamp,metal_eco)
+	@mkdir -p $(METAL_ECO_LAYOUT_DIR)
+	$(call metal_eco_session,rewire,METAL_ECO_START_DB=$(METAL_ECO_START_DIR)/final.odb,flow/metal_eco.tcl)
+	@python3 scripts/def_splice.py hold $(METAL_ECO_LAYOUT_DIR)/patched.def $(METAL_ECO_LAYOUT_DIR)/changed_nets.txt \
+	  --lef $(TECH_LEF) -o $(METAL_ECO_LAYOUT_DIR)/held.def
+	$(call metal_eco_session,route,METAL_ECO_HELD_DEF=$(METAL_ECO_LAYOUT_DIR)/held.def \
+	  METAL_ECO_ROUTED_DEF=$(METAL_ECO_LAYOUT_DIR)/routed.def,flow/metal_eco_route.tcl)
+	@python3 scripts/def_splice.py splice $(METAL_ECO_LAYOUT_DIR)/patched.def $(METAL_ECO_LAYOUT_DIR)/routed.def \
+	  $(METAL_ECO_LAYOUT_DIR)/changed_nets.txt -o $(METAL_ECO_LAYOUT_DIR)/spliced.def
+	$(call metal_eco_session,final,METAL_ECO_SPLICED_DEF=$(METAL_ECO_LAYOUT_DIR)/spliced.def,flow/metal_eco_final.tcl)
+	@echo "layout: metal eco, wiring outside the changed nets against the start"
+	@python3 scripts/def_splice.py compare $(METAL_ECO_START_DIR)/final.def $(METAL_ECO_LAYOUT_DIR)/final.def \
+	  $(METAL_ECO_LAYOUT_DIR)/changed_nets.txt
+	@grep -h "^ECO:" $(METAL_ECO_LAYOUT_DIR)/rewire.log $(METAL_ECO_LAYOUT_DIR)/route.log $(METAL_ECO_LAYOUT_DIR)/final.log | \
+	  grep -v "ECO: estimate"
+
+$(METAL_ECO_LAYOUT_DIR)/final.gds: $(METAL_ECO_LAYOUT_DIR)/final.odb $(call stamp,gds)
+	GDS_DEF=$(METAL_ECO_LAYOUT_DIR)/final.def GDS_FILE=$@ klayout -zz -r flow/gds.py > $(METAL_ECO_LAYOUT_DIR)/gds.log 2>&1 || \
+	  { tail $(METAL_ECO_LAYOUT_DIR)/gds.log; exit 1; }
+
+.PHONY: metal-eco-layout
+metal-eco-layout: $(METAL_ECO_LAYOUT_DIR)/final.odb $(METAL_ECO_LAYOUT_DIR)/final.gds
