@@ -272,6 +272,11 @@ metal-eco-checks: metal-eco
 signoff-metal-eco: metal-eco-checks
 	signoff run $(METAL_ECO_CONFIG) $(SIGNOFF_FLAGS)
 
+# The integration notes list the islands and the cells that the ECO has taken, from its final DEF.
+.PHONY: spare-table
+spare-table:
+	python3 scripts/spare_table.py $(METAL_ECO_LAYOUT_DIR)/final.def --rst doc/spare_cells.rst --command "make spare-table"
+
 # CI
 CI_CHECKS = lock,design,bench,coverage,mutants
 
