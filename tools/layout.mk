@@ -61,6 +61,10 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb $(call stamp,gds)
 $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/final.gds flow/picture.py
 	PICTURE_GDS=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 klayout -zz -r flow/picture.py
 
+# The compact level's picture frames its spare-cell islands. Its GDS is built by make compact.
+runs/compact_layout.png: build/compact/layout/final.gds flow/picture.py
+	PICTURE_GDS=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 PICTURE_ISLANDS='^spare_([0-9]+)_' klayout -zz -r flow/picture.py
+
 # CHECKS ON ANOTHER LAYOUT
 # The placement stage runs these checks itself. This target runs them on any placed database or
 # DEF and constraint file, such as a damaged copy.
@@ -94,6 +98,8 @@ HANDOFF_BUMPS_compact = signoff/$(DESIGN_NAME)_compact.bumps.toml
 HANDOFF_BUMPS_metal_eco = $(HANDOFF_BUMPS_compact)
 HANDOFF_BUMPS = $(or $(HANDOFF_BUMPS_$(HANDOFF_LEVEL)),signoff/$(DESIGN_NAME).bumps.toml)
 HANDOFF_PIN_COMPARE_compact = --order-only
+HANDOFF_SPARES_compact = yes
+HANDOFF_SPARES_metal_eco = yes
 HANDOFF_PIN_BASE_metal_eco = compact
 HANDOFF_PIN_BASE = $(or $(HANDOFF_PIN_BASE_$(HANDOFF_LEVEL)),frozen)
 HANDOFF_SDC_func_1200mhz = constraints/$(DESIGN_NAME)_1200mhz.func.sdc
@@ -170,6 +176,8 @@ handoff-level: $(HANDOFF_LAYOUT)/final.gds
 	@grep -h -E '^(SCAN|BUMPS) ' $(HANDOFF_WORK)/slow.log
 	@cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_OUT)/$(DESIGN_NAME).gds
 	@cp $(HANDOFF_LAYOUT)/final.v $(HANDOFF_OUT)/$(DESIGN_NAME).v
+	$(if $(HANDOFF_SPARES_$(HANDOFF_LEVEL)),@python3 scripts/spare_table.py $(HANDOFF_LAYOUT)/final.def \
+	  --rst $(HANDOFF_WORK)/spares.rst --csv $(HANDOFF_OUT)/$(DESIGN_NAME).spares.csv)
 	@if [ $(HANDOFF_LEVEL) != frozen ]; then \
 	  echo "hand-off $(HANDOFF_LEVEL): pins and pin order against the $(HANDOFF_PIN_BASE) level"; \
 	  python3 scripts/compare_pins.py $(HANDOFF_ROOT)/$(HANDOFF_PIN_BASE) $(HANDOFF_OUT) --design $(DESIGN_NAME) \
@@ -215,7 +223,7 @@ handoff-view-check-level:
 	$(call view_check_corner,slow,$(SLOW_LIBS))
 	$(call view_check_corner,fast,$(FAST_LIBS))
 
-.PHONY: floorplan place cts grt route final gds layout-picture
+.PHONY: floorplan place cts grt route final gds layout-picture compact-picture
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/place.odb
 cts: $(LAYOUT_DIR)/cts.odb
@@ -224,6 +232,7 @@ route: $(LAYOUT_DIR)/route.odb
 final: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 layout-picture: $(LAYOUT_DIR)/layout.png
+compact-picture: runs/compact_layout.png
 
 # GLOBAL PLACEMENT AS DEF
 # The floorplan check measures region densities at global placement from this DEF.

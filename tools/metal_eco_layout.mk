@@ -39,5 +39,16 @@ $(METAL_ECO_LAYOUT_DIR)/final.gds: $(METAL_ECO_LAYOUT_DIR)/final.odb $(call stam
 	GDS_DEF=$(METAL_ECO_LAYOUT_DIR)/final.def GDS_FILE=$@ klayout -zz -r flow/gds.py > $(METAL_ECO_LAYOUT_DIR)/gds.log 2>&1 || \
 	  { tail $(METAL_ECO_LAYOUT_DIR)/gds.log; exit 1; }
 
-.PHONY: metal-eco-layout
+# The picture zooms on the taken spares and the registers that they serve, under the changed nets.
+# The register pattern leaves out the tie beside status[4], whose name ends in a number.
+METAL_ECO_TAKEN = ^(spare_03_inv_1|spare_03_nor2_1|spare_04_aoi22_1)$$
+METAL_ECO_REGISTERS = ^u_(input\.event_stalled|registers\.status\[4\]|registers\.control_enable)\$$\w*_$$
+
+runs/metal_eco_nets.png: $(METAL_ECO_LAYOUT_DIR)/final.gds flow/picture.py
+	PICTURE_GDS=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 PICTURE_NETS=$(METAL_ECO_LAYOUT_DIR)/changed_nets.txt \
+	  PICTURE_HIGHLIGHT='$(METAL_ECO_TAKEN)' PICTURE_MARK='$(METAL_ECO_TAKEN)|$(METAL_ECO_REGISTERS)' \
+	  PICTURE_ZOOM='$(METAL_ECO_TAKEN)|$(METAL_ECO_REGISTERS)' PICTURE_ZOOM_MARGIN=3 klayout -zz -r flow/picture.py
+
+.PHONY: metal-eco-layout metal-eco-picture
 metal-eco-layout: $(METAL_ECO_LAYOUT_DIR)/final.odb $(METAL_ECO_LAYOUT_DIR)/final.gds
+metal-eco-picture: runs/metal_eco_nets.png
