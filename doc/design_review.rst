@@ -583,9 +583,9 @@ limits, its flow settings and floorplan stage, and the floorplan's log.
      - moderate
      - The placer's density and the pull of the SRAM pins move the SRAM-side
        logic into the channels. The specification states region targets (strip
-       at most 56%, channels 30% to 50%) and the floorplan check measures them
-       on the global placement, with each group's share of SRAM-side
-       registers in its channel.
+       at most 56%, channels 30% to 55%, for the reason in row 61) and
+       the floorplan check measures them on the global placement, with each
+       group's share of SRAM-side registers in its channel.
      - make compact-checks (floorplan), run compact-closure
    * - 58
      - Plan finding 21. Pin positions are neither defined nor held, and scaled
@@ -624,7 +624,11 @@ limits, its flow settings and floorplan stage, and the floorplan's log.
        repair, tree and hold buffers that come after, most hold buffers in the
        channels. A channel at 60% would end near 70%.
      - moderate
-     - The channel maximum is 50% at global placement, and the final
+     - The channel maximum at global placement is 55%. It was 50% before the
+       first layout, but three placements (placer density 0.60, 0.57, and
+       partial blockages over the channels) gave 52%, 51% and 48%, the last
+       at 27% more wire and 281 overflowed global-route tracks. The first
+       placement's hold buffers then fitted with no overflow. The final
        densities are given in the measured results.
      - make compact-checks (floorplan), run compact-closure
    * - 62
@@ -657,6 +661,70 @@ limits, its flow settings and floorplan stage, and the floorplan's log.
      - low
      - Added. Measured results follow the level's sign-off.
      - specification, section Compact derivative
+
+Review of the spare cells and the metal-only ECO
+================================================
+
+The spare cells and the metal-only ECO were reviewed from the plan, with
+only the requirements, the plan, the released specification and interface,
+and the released RTL, hunting faults in ordinary operation, at resets and
+mode changes, and against the budgets. Rows 66 to 69 carry findings 22 to 25
+of that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 66
+     - Plan finding 22. The stall event and ``control_enable`` are both
+       registers. ANDed at the counter, a primitive waiting across a write
+       that sets ENABLE is counted twice where the request gives once, and
+       at a write that clears ENABLE the last stall with ENABLE at 1 is lost,
+       so STALLED can stay 0.
+     - serious
+     - The enable term joins the D side of ``u_input.event_stalled``, and the
+       interface gives the edge of every rule around each ENABLE change.
+     - test=stalls (a primitive waiting across each ENABLE edge),
+       metal-ECO sign-off (equiv), run metal-eco-signoff
+   * - 67
+     - Plan finding 23. With a dont-touch on the spare flops, the database
+       refuses to connect them, so the stitcher cannot chain them, the tree
+       builder cannot move their clock pins and an ECO cannot free their
+       ties.
+     - serious
+     - The dont-touch covers the spare gates, buffers and ties only. The
+       level's checks count the spares again on the final database, and the
+       ECO stage clears the dont-touch of the cells that it takes.
+     - run compact-spares (layout with the islands), the spare count on the
+       final database, run metal-eco-layout (the ECO stage)
+   * - 68
+     - Plan finding 24. A detailed route of the whole database also moves
+       neighbouring wires and the clock trunks. A moved trunk changes
+       insertion (32 ps in hand) and hold at FF (6.0 ps) without failing the
+       ``clock_tree`` keep, which compares cells, places and sinks only.
+     - moderate
+     - The changed nets are routed in a scratch session from the DEF with
+       every other net held as special wiring, and spliced into the patched
+       DEF. The goals allow 20 nets rerouted against 11 or 12 derived.
+     - run metal-eco-layout (route and splice, the other nets' wiring
+       compared unchanged), metal-ECO sign-off (frozen, goals, slack) and
+       the level's clock check, run metal-eco-signoff
+   * - 69
+     - Plan finding 25. STALLED is core state read across on ``axi_clk``. A
+       sticky bit cleared by either reset passes a test list with only a
+       core reset, yet loses STALLED on an AXI reset alone.
+     - moderate
+     - The interface states that an AXI reset alone leaves STALLED, and the
+       bench's reset cases include the AXI reset.
+     - test=stalls (a counted stall before core reset alone, AXI reset alone
+       at its minimum length and both together, a STATUS read in the first
+       cycle after each, a stall set in each ``clk`` phase of the
+       ``axi_clk`` cycle)
 
 Credit rule of finding 18
 =========================

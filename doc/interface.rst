@@ -362,6 +362,15 @@ wide and wraps.
      - an end-of-pass primitive was accepted and its drain has not ended
    * - 
      - 
+     - 4
+     - STALLED
+     - RO
+     - 0
+     - metal-only ECO level: INPUT_STALLS has counted a stall since the last
+       COUNTER_CLEAR or core reset (section Metal-only ECO: stall
+       accounting). Reads 0 at every other level.
+   * - 
+     - 
      - 15:8
      - CAUSE
      - RO
@@ -447,7 +456,9 @@ wide and wraps.
      - RO
      - 0
      - ``clk`` cycles out of core reset with ``prim_valid`` high and
-       ``prim_ready`` low
+       ``prim_ready`` low. At the metal-only ECO level, only those in which
+       the core's view of ENABLE is 1 (section Metal-only ECO: stall
+       accounting).
    * - 0x02C
      - IGNORED_FLUSHES
      - 31:0
@@ -695,6 +706,56 @@ capture side knows which word it sees from the TRACE_SELECT value that it
 wrote and from the switching cycle above. Bits 31:23 are zero in the first
 word only, so they must not be taken as a marker.
 
+Metal-only ECO: stall accounting
+================================
+
+The metal-only ECO is made on the compact derivative's layout and signed off
+as the level ``jeannette_bin_metal_eco`` (*Jeannette-BIN specification*,
+section Spare cells and a metal-only ECO). It narrows INPUT_STALLS to
+back-pressure from the binner and adds STATUS.STALLED. At every other level
+INPUT_STALLS also counts the cycles in which software holds the input off
+with ENABLE at 0, and STATUS bit 4 is reserved. Every other port, register
+and timing of this level is as described in the sections above.
+
+The core's view of ENABLE is the core register ``control_enable`` of
+``binner_registers``. It takes a new ENABLE from edge B + 1 of the write
+(section Command timing), it is 0 before edge E4 + 1 after a core reset, and
+an AXI reset alone clears it at edge A1 + 2 (A1 as in section Late change:
+second trace word).
+
+A stall is ``prim_valid`` high and ``prim_ready`` low, sampled at a ``clk``
+edge E. At this level it counts only when ``control_enable`` is 1 in the
+cycle that ends at E. The stall is registered, so a stall sampled at E
+increments INPUT_STALLS at edge E + 1, as at every level. Around a change of
+the view, with a primitive waiting:
+
+- Write setting ENABLE: stalls sampled at B + 1 or earlier are not counted,
+  and the one sampled at B + 2 is. ``prim_ready`` rises at B + 2 at the
+  earliest, so when nothing else holds the input the waiting primitive adds
+  one stall.
+- Write clearing ENABLE: stalls sampled at B + 1 or earlier count under the
+  old ENABLE, and none counts from B + 2 on.
+- AXI reset alone: stalls sampled at A1 + 2 or earlier count, and none from
+  A1 + 3 on.
+- Core reset: stalls sampled before E5, or before edge B + 2 of the write
+  that set ENABLE, are not counted. These are the edges at which
+  ``prim_ready`` can first rise.
+
+STALLED (STATUS bit 4) is set at the edge at which INPUT_STALLS counts a
+stall, E + 1 for a stall sampled at E, and holds until one of the following:
+
+- COUNTER_CLEAR clears it at edge B + 2, together with the counters. The
+  clear wins over a stall counted at that edge (the one sampled at B + 1),
+  so STALLED is 0 after B + 2 just as INPUT_STALLS loses that stall. A stall
+  sampled at B + 2 or later sets it again at the next edge.
+- A core reset clears it with the rest of the core state. A COUNTER_CLEAR
+  that the control mask drops leaves it.
+
+An AXI reset alone leaves STALLED as it was, because it is core state like
+the counters. The bit is read like the other STATUS bits. STATUS is a core
+register read across to ``s_axi_rdata``, and a read in the same cycle as a
+set or a clear returns the value from before it, as for a counter.
+
 Requests that meet
 ==================
 
@@ -719,6 +780,10 @@ either order.
      - the read returns the value from before the event
    * - counter event and COUNTER_CLEAR in one ``clk`` cycle
      - the clear wins and the event is not counted
+   * - counted stall and COUNTER_CLEAR in one ``clk`` cycle, metal-only ECO
+       level
+     - the clear wins for STALLED too (section Metal-only ECO: stall
+       accounting)
    * - COUNTER_CLEAR and a counter read in one ``axi_clk`` cycle
      - the read returns the value from before the clear
    * - FLUSH while ``flush_req`` is low

@@ -1619,3 +1619,272 @@ because the tree also reaches a denser placement. The IR drop came out below the
 bump count suggested, with its worst point at group 2's pools rather than at the north-east
 corner. Setup has 40 ps less than at the ECO level, on the same hold-queue read path, and hold at
 FF 1 ps less, into an SRAM input.
+
+Spare cells and a metal-only ECO
+================================
+
+The compact derivative goes into the next chip. Once its base layers are on
+masks, any change must be made in the metal layers alone, with the cells that
+are already placed. Release 1.3 therefore lays the compact level out again
+with islands of spare cells, and proves them with one functional change made
+in metal only. That change is signed off as a level of its own,
+``jeannette_bin_metal_eco``, which includes the compact level's locked
+limits.
+
+- Base: ``jeannette_bin_compact`` with spare cells. Its function,
+  constraints, limits, outline, pins, pin order, SRAM placement and bump map
+  stay as in release 1.2. The measured figures in section Compact derivative
+  are those of release 1.2, without the spares.
+- Change: the stall-accounting request below, as the patch
+  ``eco/stall_accounting.patch``, applied after ``eco/trace_group.patch`` to
+  a copy of the frozen sources. The patch changes the RTL, the model and the
+  testbench together, as the late change's patch did.
+- ECO: a scripted stage on the compact level's routed final database that
+  only rewires spare cells and ties, built in ``build/metal_eco``.
+
+The request
+-----------
+
+The performance tools read INPUT_STALLS as back-pressure from the binner, but
+it also counts the cycles in which software holds the input off with ENABLE
+at 0, which swamps the figure. The request is that INPUT_STALLS counts a
+cycle only while the core's view of ENABLE (``control_enable``) is 1, and
+that a new STATUS bit, STALLED, shows that a stall has been counted since the
+last COUNTER_CLEAR or core reset. The exact cycles are given in
+*Jeannette-BIN interface*, section Metal-only ECO: stall accounting. Every
+other register, port and timing stays as at the compact level.
+
+Spare cells
+-----------
+
+Each island holds the same 16 cells. The flip-flops are the scan cell that
+the design uses everywhere, and the gates cover the small functions that a
+late change most often needs. Two buffers serve hold or drive. One TIELO and
+one TIEHI tie every spare input, and every spare output is left open.
+
+.. list-table:: Island mix (``_ASAP7_75t_R`` cells)
+   :header-rows: 1
+
+   * - Cell
+     - Per island
+     - Inputs tied
+     - Width
+   * - ``SDFHx1``
+     - 2
+     - D low, in a scan chain
+     - 1.350 um
+   * - ``NAND2xp5``
+     - 2
+     - low
+     - 0.216 um
+   * - ``NOR2xp67``
+     - 2
+     - high
+     - 0.324 um
+   * - ``INVx1``
+     - 2
+     - low
+     - 0.162 um
+   * - ``AOI22xp5``
+     - 1
+     - low
+     - 0.324 um
+   * - ``OAI22xp5``
+     - 1
+     - high
+     - 0.324 um
+   * - ``AO21x1``
+     - 1
+     - low
+     - 0.324 um
+   * - ``XOR2xp5``
+     - 1
+     - low
+     - 0.486 um
+   * - ``BUFx2``
+     - 2
+     - low
+     - 0.270 um
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - 
+     - 0.162 um each
+
+The NOR2 and OAI22 inputs are tied high and all others low, so that every
+series stack of transistors is off and leaks least.
+
+Islands stand on a regular grid over every logic region: 8 columns by 3 rows
+in the strip below the SRAM band and three in each SRAM channel, centred in
+the channel's row pieces. The grid sets the largest Manhattan distance from a
+standard cell to the centre of an island, half the pitch in each direction:
+
+::
+
+   strip     202.77 x 49.2 um, 8 x 3 islands
+   pitch     202.77 / 8 = 25.35 um by 49.2 / 3 = 16.40 um
+   farthest  12.67 + 8.20 = 20.87 um
+   channel   row piece 15.03 um, band 84.2 um, 3 islands
+   pitch     84.2 / 3 = 28.07 um
+   farthest  15.03 / 2 + 28.07 / 2 = 7.52 + 14.03 = 21.55 um
+
+A cell in a channel is thus at most about 21.6 um from the centre of an
+island, and a cell in the strip about 20.9 um. The floorplan check measures
+from each cell's centre to the nearest edge of an island, which is about
+1.6 um less for an island packed into four rows about 2.1 um wide, and holds
+that distance within 21 um. The area follows from the cell widths in the
+ASAP7 LEF, on rows of 0.27 um:
+
+::
+
+   island   2 x 1.350 + 2 x 0.216 + 2 x 0.324 + 2 x 0.162 + 3 x 0.324
+            + 0.486 + 2 x 0.270 + 2 x 0.162          = 6.426 um of row
+            6.426 x 0.27                             = 1.735 um2
+   islands  8 x 3 + 4 x 3                            = 36
+   cells    36 x 16                                  = 576, 72 of them flip-flops
+   area     36 x 1.735                               = 62.5 um2
+
+That is 0.77% of the 8,156.5 um2 of standard cells in the compact level's
+final layout of release 1.2 (run compact-signoff), and about 0.2 points of
+core utilization. The strip gains 41.6 um2 over its 9,970 um2 of free rows and
+each channel 5.2 um2 over 1,275 um2, about 0.4 points of density each, well
+inside the region targets of section Compact derivative.
+
+The islands are made in the placement stage:
+
+- They are placed after the first global placement and before scan
+  stitching and the tree, then legalized and fixed, so that no later stage
+  moves them.
+- The gates, buffers and ties carry a dont-touch, so that repair and
+  resizing leave them alone. The spare flip-flops stay free of it, because
+  the scan stitcher and the tree builder must connect their pins and the
+  database refuses to connect a dont-touch instance.
+- The spare flip-flops are clocked by ``clk`` without a gate, so they are
+  sinks of ungated leaves from the start, and have ``scan_en`` on their scan
+  enable. Stitching by location puts them into the seven ``clk`` chains,
+  about ten more flops to a chain. A flop taken later keeps its place in the
+  tree and in its chain. None sits on ``axi_clk``. A change in the register
+  file can keep new state in a ``clk`` flop, as the core copies of the
+  controls do, since the two clocks are synchronous.
+- Names are ``spare_<island>_<cell>`` (``spare_07_nor2_1``), with the
+  islands numbered row by row from the southwest corner of the strip and
+  then channel by channel from west to east, south to north. The island's
+  tie nets are ``spare_<island>_low`` and ``spare_<island>_high``. Scripts
+  find the spares by these names.
+
+Spare cells serve no function until an ECO takes them. The cell and area
+figures therefore give them apart from the function's cells, so that the
+function's own area stays comparable with release 1.2. The floorplan check
+holds the island count, the mix, the fixed placement and the distance above.
+The level's checks count the spares again on the final database, since the
+spare flops carry no dont-touch and a later stage could resize or drop them.
+
+The ECO's logic
+---------------
+
+The stage reads the compact level's final database and takes the spare cells
+nearest to the logic that the change touches. It clears their dont-touch,
+disconnects their ties and connects them to existing nets. It adds, removes,
+moves and resizes no cell, touches no fill, decap or tap, and changes no
+supply wire. Every scan flop of the library has only a QN output, so the
+gates take the registers' QN nets.
+
+- Enable term. The stall event is a register, so the enable term joins it on
+  the D side of ``u_input.event_stalled``, in the input unit. At the counter
+  it would meet the next cycle's enable and count one cycle too many or too
+  few at each ENABLE edge. A spare INV inverts the net that drives the D pin
+  today (D_old, which is ``prim_valid & ~ready``), and a spare NOR2 of that
+  and the QN of ``u_registers.control_enable`` drives the D pin with D_old
+  AND ``control_enable``.
+- Sticky bit. STALLED is ``u_registers.status[4]``. Synthesis kept that bit
+  as a register with a constant D, and its output already reaches the STATUS
+  read multiplexer. A spare AOI22 drives its D with (``status[4]`` OR
+  ``event_stalled``) AND NOT (reset OR ``counter_clear``). Its first pair
+  takes the QN of ``status[4]`` and of ``u_input.event_stalled``, and its
+  second pair the counters' existing clear net, which carries the core reset
+  and ``counter_clear``. STALLED is thus set at the edge at which the counter
+  counts, and cleared at the counters' edge by COUNTER_CLEAR and the core
+  reset, while the AXI reset does not reach it.
+
+The change takes three gates and no flip-flop, from one island or from two
+where ``u_input.event_stalled`` and ``status[4]`` sit apart. The spare flops
+stay unused for a later change. A hold fix, if one is needed, uses a spare
+buffer.
+
+Routing
+-------
+
+The detailed router, given the whole database, also moves neighbouring wires
+and the clock trunks, and neither a fixed wire type nor a dont-touch stops
+it. The changed nets are therefore routed in a scratch session read from the
+DEF, in which every other net is held as special wiring, and their wiring is
+spliced into the patched DEF. No other wire moves, and the stage compares
+every other net's wiring with the base's and fails on any difference. If the
+scratch route cannot be made to work, the whole-database route stays, and its
+nets rerouted, ``clk`` insertion and hold at FF are measured and recorded.
+
+Targets of the metal-only ECO
+-----------------------------
+
+The ECO's goals are part of the level's configuration. No cell may be added,
+removed, moved or resized, because the base layers must not change. Nets
+rerouted follows from the connections above:
+
+::
+
+   new nets       INV, NOR2 and AOI22 outputs                          3
+   gain a load    D_old, control_enable QN, status[4] QN,
+                  event_stalled QN, the counters' clear net            5
+   lose a load    the island's low and high tie nets                   2
+                  the former constant net on status[4]'s D             1
+   one island     3 + 5 + 2 + 1                                     = 11
+   two islands    and the second island's low tie net               = 12
+   hold buffer    its output net                                      + 1
+
+We set the goal at 20 nets rerouted. That leaves room for a second hold
+buffer, while a route that disturbs its neighbours would move far more.
+
+Timing budget:
+
+- The enable term adds an INV, a NOR2 and two nets to and from the island to
+  the path from ``prim_valid`` into ``u_input.event_stalled``. A net to a
+  spare up to about 21 um away adds roughly 10 to 20 ps at SS. The worst
+  primitive-input path had 135.6 ps of setup slack at the compact level
+  (run compact-signoff), which leaves room for both gates and both nets.
+- The sticky bit's loop is one gate long, so the short paths at FF are the
+  risk, not setup. At release 1.2 the compact level's hold at FF was
+  +6.0 ps. A spare buffer in the same island is the fix.
+- The ECO touches no clock net. ``clk`` insertion had 32 ps in hand at the
+  compact level (318.0 ps late-derated against 350 ps), so any move of the
+  tree's wires must be measured. The level's clock check measures insertion
+  and skew on the ECO's database.
+
+Sign-off
+--------
+
+The level's configuration holds a [frozen] table against the compact
+level's final database, keeping:
+
+- ``base_layers``: every cell, fill, tap and decap with the same master in
+  the same place, which is what lets the base masks be reused,
+- ``clock_tree``: the tree's cells, places and sinks,
+- ``pins`` and ``pin_order``: the compact level's pin shapes and order, on
+  which the chip's integration rests,
+- ``outline``: die and core.
+
+The netlist and its logic change by design, so they are not kept. Sign-off
+instead proves the ECO's final netlist equivalent to the patched RTL,
+resynthesized. The bench, coverage and mutants run on the patched design,
+and every limit is the compact level's. The level's own checks run on its
+final database: the scan shift through every chain, the four-state reset
+check, ``clk`` and ``axi_clk`` insertion and skew, the SLVT share, the append
+latency, the floorplan check and the spare count. The hand-off adds the
+level's views, with a pin comparison against the compact level that expects
+equal shapes and positions.
+
+The patched bench adds the test ``stalls`` for the request: stalls with
+ENABLE at 0 and at 1, a primitive waiting across each ENABLE edge, the
+sticky set, a clear in the same cycle as a counted stall, and each reset with
+a counted stall before it and a STATUS read in the first cycle after it. The
+resets are the core reset alone in mid-traffic, the AXI reset alone at its
+minimum length and both together, with a stall set in each ``clk`` phase of
+the ``axi_clk`` cycle.
