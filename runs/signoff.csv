@@ -31,19 +31,19 @@ jeannette_bin_1200mhz,timed_endpoints,60342
 jeannette_bin_1200mhz,wire_length_um,367627
 jeannette_bin_compact,bench_cycles,14606
 jeannette_bin_compact,bench_sustained_rate,0.768
-jeannette_bin_compact,cell_area_um2,8156.53
+jeannette_bin_compact,cell_area_um2,8345.15
 jeannette_bin_compact,core_area_um2,27264.5
 jeannette_bin_compact,die_area_um2,27997.5
 jeannette_bin_compact,excepted_endpoints,5110
 jeannette_bin_compact,exceptions,10
-jeannette_bin_compact,hold_slack_ns,0.006007
+jeannette_bin_compact,hold_slack_ns,0.007074
 jeannette_bin_compact,max_delays_ns,13
 jeannette_bin_compact,period_ns,1
-jeannette_bin_compact,power_mw,63.81
-jeannette_bin_compact,setup_slack_ns,0.045967
+jeannette_bin_compact,power_mw,64.1125
+jeannette_bin_compact,setup_slack_ns,0.052156
 jeannette_bin_compact,synth_cells,38009
-jeannette_bin_compact,timed_endpoints,60341
-jeannette_bin_compact,wire_length_um,349776
+jeannette_bin_compact,timed_endpoints,60485
+jeannette_bin_compact,wire_length_um,356002
 jeannette_bin_eco,bench_cycles,14606
 jeannette_bin_eco,bench_sustained_rate,0.768
 jeannette_bin_eco,cell_area_um2,8196.48
@@ -59,3 +59,18 @@ jeannette_bin_eco,setup_slack_ns,0.08663
 jeannette_bin_eco,synth_cells,38009
 jeannette_bin_eco,timed_endpoints,60341
 jeannette_bin_eco,wire_length_um,353682
+jeannette_bin_metal_eco,bench_cycles,14606
+jeannette_bin_metal_eco,bench_sustained_rate,0.768
+jeannette_bin_metal_eco,cell_area_um2,8345.15
+jeannette_bin_metal_eco,core_area_um2,27264.5
+jeannette_bin_metal_eco,die_area_um2,27997.5
+jeannette_bin_metal_eco,excepted_endpoints,5112
+jeannette_bin_metal_eco,exceptions,10
+jeannette_bin_metal_eco,hold_slack_ns,0.007205
+jeannette_bin_metal_eco,max_delays_ns,13
+jeannette_bin_metal_eco,period_ns,1
+jeannette_bin_metal_eco,power_mw,64.1122
+jeannette_bin_metal_eco,setup_slack_ns,0.040377
+jeannette_bin_metal_eco,synth_cells,37882
+jeannette_bin_metal_eco,timed_endpoints,60487
+jeannette_bin_metal_eco,wire_length_um,356152
