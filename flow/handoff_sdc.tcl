@@ -1,6 +1,6 @@
-# The slow corner alone is loaded, as in the sign-off session of that corner, so that the
-# budgets resolve to the same reference registers there.
-foreach lib $::env(SLOW_LIBS) {
+# One corner alone is loaded, as in the sign-off session of that corner, so that the budgets
+# resolve to the same reference registers there.
+foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
 read_db $::env(HANDOFF_LAYOUT)/final.odb
@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 
 # PARASITICS
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $::env(HANDOFF_WORK)/$::env(HANDOFF_MODE).spef
+set spef $::env(HANDOFF_WORK)/$::env(HANDOFF_MODE).$::env(HANDOFF_CORNER).spef
 write_spef $spef
 read_spef $spef
 
@@ -60,6 +60,6 @@ if {[regexp -line {^.*(\{\*\}\$\w+|mean_clock_arrival|/opt/).*$|^\s*source\s.*$}
 }
 set target [open $::env(HANDOFF_SDC) w]
 puts $target "# Written by flow/handoff_sdc.tcl from $source_file on $::env(HANDOFF_LAYOUT)/final.odb."
-puts $target "# The port budgets count from the register nearest the mean clock arrival at the slow corner,\n# with extracted parasitics.\n"
+puts $target "# The port budgets count from the register nearest the mean clock arrival at the $::env(HANDOFF_CORNER) corner,\n# with extracted parasitics.\n"
 puts $target $result
 close $target
