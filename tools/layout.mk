@@ -105,11 +105,12 @@ HANDOFF_PIN_BASE = $(or $(HANDOFF_PIN_BASE_$(HANDOFF_LEVEL)),frozen)
 HANDOFF_SDC_func_1200mhz = constraints/$(DESIGN_NAME)_1200mhz.func.sdc
 handoff_source_sdc = $(or $(HANDOFF_SDC_$(1)_$(HANDOFF_LEVEL)),constraints/$(DESIGN_NAME).$(1).sdc)
 
-# The hand-off SDC takes the slow corner's reference register, so slack there must be equal.
-# At the fast corner the project's constraints pick another register near the mean, whose
-# different clock path moves port slack by a few ps.
-PORT_SLACK_TOLERANCE_slow = 0.5
-PORT_SLACK_TOLERANCE_fast = 10
+# Each corner's hand-off SDC names the reference register that the project's constraints pick at
+# that corner, so port slack must be equal at both. A single SDC from the slow corner's register
+# missed the fast corner's port slack by up to 15 ps at the compact level and its metal-only ECO:
+# the fast corner picks another register, whose clock path shares a different part of the tree
+# with each port's register, so the common-path credit differs.
+PORT_SLACK_TOLERANCE = 0.5
 
 define handoff_session
 	@echo "hand-off $(HANDOFF_LEVEL): $(1)"
@@ -118,35 +119,36 @@ define handoff_session
 	  { echo "hand-off $(HANDOFF_LEVEL): the $(1) session read constraints that match nothing"; exit 1; }
 endef
 
-# A standalone SDC for each mode, with the budgets' reference register written out.
+# A standalone SDC for each mode and corner, with the budgets' reference register written out.
 define handoff_constraints
-	$(call handoff_session,sdc_$(1),HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_WORK=$(HANDOFF_WORK) \
-	  HANDOFF_MODE=$(1) HANDOFF_SOURCE_SDC=$(call handoff_source_sdc,$(1)) \
-	  HANDOFF_SDC=$(HANDOFF_OUT)/$(DESIGN_NAME).$(1).sdc,flow/handoff_sdc.tcl)
+	$(call handoff_session,sdc_$(1)_$(2),HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_WORK=$(HANDOFF_WORK) \
+	  HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS="$(3)" HANDOFF_SOURCE_SDC=$(call handoff_source_sdc,$(1)) \
+	  HANDOFF_SDC=$(HANDOFF_OUT)/$(DESIGN_NAME).$(1).$(2).sdc,flow/handoff_sdc.tcl)
 endef
 
 # Port slack under the project's and the hand-off SDC, each read in a fresh session.
 define handoff_port_slack
 	$(call handoff_session,slack_$(1)_$(2)_$(3),HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) PORT_SLACK_LIBS="$(4)" \
-	  PORT_SLACK_SPEF=$(HANDOFF_WORK)/$(1).spef PORT_SLACK_SDC=$(5) \
+	  PORT_SLACK_SPEF=$(HANDOFF_WORK)/$(1).$(2).spef PORT_SLACK_SDC=$(5) \
 	  PORT_SLACK_FILE=$(HANDOFF_WORK)/slack_$(1)_$(2)_$(3).txt,flow/port_slack.tcl)
 endef
 
 define handoff_compare
 	$(call handoff_port_slack,$(1),$(2),project,$(3),$(call handoff_source_sdc,$(1)))
-	$(call handoff_port_slack,$(1),$(2),handoff,$(3),$(HANDOFF_OUT)/$(DESIGN_NAME).$(1).sdc)
+	$(call handoff_port_slack,$(1),$(2),handoff,$(3),$(HANDOFF_OUT)/$(DESIGN_NAME).$(1).$(2).sdc)
 	@echo "hand-off $(HANDOFF_LEVEL): port slack of $(1) at $(2), project against hand-off constraints"
 	@python3 scripts/compare_port_slack.py $(HANDOFF_WORK)/slack_$(1)_$(2)_project.txt \
-	  $(HANDOFF_WORK)/slack_$(1)_$(2)_handoff.txt --tolerance $(PORT_SLACK_TOLERANCE_$(2)) \
+	  $(HANDOFF_WORK)/slack_$(1)_$(2)_handoff.txt --tolerance $(PORT_SLACK_TOLERANCE) \
 	  > $(HANDOFF_WORK)/compare_$(1)_$(2).txt || { cat $(HANDOFF_WORK)/compare_$(1)_$(2).txt; exit 1; }
 	@grep largest $(HANDOFF_WORK)/compare_$(1)_$(2).txt
 endef
 
-# Each corner's timing view is written in a session of its own, from the functional hand-off
-# constraints without set_driving_cell, which the view would otherwise count into every arc.
+# Each corner's timing view is written in a session of its own, from that corner's functional
+# hand-off constraints without set_driving_cell, which the view would otherwise count into every arc.
 define handoff_corner
+	@grep -v '^set_driving_cell' $(HANDOFF_OUT)/$(DESIGN_NAME).func.$(1).sdc > $(HANDOFF_WORK)/$(DESIGN_NAME).model.$(1).sdc
 	$(call handoff_session,$(1),HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(2)" HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) \
-	  HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(DESIGN_NAME).model.sdc \
+	  HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(DESIGN_NAME).model.$(1).sdc \
 	  HANDOFF_BUMPS=$(HANDOFF_BUMPS),flow/handoff.tcl)
 endef
 
@@ -163,13 +165,16 @@ handoff-level: $(HANDOFF_LAYOUT)/final.gds
 	  { echo "hand-off $(HANDOFF_LEVEL): $(HANDOFF_LAYOUT) holds no final database and netlist"; exit 1; }
 	@rm -rf $(HANDOFF_OUT)
 	@mkdir -p $(HANDOFF_WORK)
-	$(call handoff_constraints,func)
-	$(call handoff_constraints,shift)
+	$(call handoff_constraints,func,slow,$(SLOW_LIBS))
+	$(call handoff_constraints,func,typical,$(TYPICAL_LIBS))
+	$(call handoff_constraints,func,fast,$(FAST_LIBS))
+	$(call handoff_constraints,shift,slow,$(SLOW_LIBS))
+	$(call handoff_constraints,shift,typical,$(TYPICAL_LIBS))
+	$(call handoff_constraints,shift,fast,$(FAST_LIBS))
 	$(call handoff_compare,func,slow,$(SLOW_LIBS))
 	$(call handoff_compare,func,fast,$(FAST_LIBS))
 	$(call handoff_compare,shift,slow,$(SLOW_LIBS))
 	$(call handoff_compare,shift,fast,$(FAST_LIBS))
-	@grep -v '^set_driving_cell' $(HANDOFF_OUT)/$(DESIGN_NAME).func.sdc > $(HANDOFF_WORK)/$(DESIGN_NAME).model.sdc
 	$(call handoff_corner,slow,$(SLOW_LIBS))
 	$(call handoff_corner,typical,$(TYPICAL_LIBS))
 	$(call handoff_corner,fast,$(FAST_LIBS))
@@ -197,10 +202,10 @@ VIEW_CHECK_WORK = $(HANDOFF_WORK)/view_check
 
 define view_check_corner
 	$(call handoff_session,view_check/block_$(1),VIEW_CHECK_SIDE=block VIEW_CHECK_CORNER=$(1) VIEW_CHECK_LIBS="$(2)" \
-	  VIEW_CHECK_WORK=$(VIEW_CHECK_WORK) VIEW_CHECK_SDC=$(HANDOFF_WORK)/$(DESIGN_NAME).model.sdc \
+	  VIEW_CHECK_WORK=$(VIEW_CHECK_WORK) VIEW_CHECK_SDC=$(HANDOFF_WORK)/$(DESIGN_NAME).model.$(1).sdc \
 	  VIEW_CHECK_SPEF=$(HANDOFF_OUT)/$(DESIGN_NAME).$(1).spef HANDOFF_LAYOUT=$(HANDOFF_LAYOUT),flow/view_check.tcl)
 	$(call handoff_session,view_check/view_$(1),VIEW_CHECK_SIDE=view VIEW_CHECK_CORNER=$(1) \
-	  VIEW_CHECK_WORK=$(VIEW_CHECK_WORK) VIEW_CHECK_SDC=$(HANDOFF_WORK)/$(DESIGN_NAME).model.sdc \
+	  VIEW_CHECK_WORK=$(VIEW_CHECK_WORK) VIEW_CHECK_SDC=$(HANDOFF_WORK)/$(DESIGN_NAME).model.$(1).sdc \
 	  VIEW_CHECK_VIEW=$(HANDOFF_OUT)/$(DESIGN_NAME).$(1).lib,flow/view_check.tcl)
 	@echo "hand-off $(HANDOFF_LEVEL): $(1) view against the block, ports on clk"
 	@python3 scripts/compare_port_slack.py $(VIEW_CHECK_WORK)/view_check_block_$(1).txt \
