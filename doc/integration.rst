@@ -118,11 +118,14 @@ Hand-off
 
 ``make handoff`` writes the views of each level from its own routed database:
 ``build/handoff/frozen/`` from the signed-off layout, ``build/handoff/eco/``
-from the ECO's, ``build/handoff/1200mhz/`` from the speed grade's and
-``build/handoff/compact/`` from the compact derivative's. ``make
-handoff-frozen``, ``handoff-eco``, ``handoff-1200mhz`` and ``handoff-compact``
-build one level each, and ``make handoff-view-check`` compares each level's
-timing views with its block. Every level carries the same file names.
+from the ECO's, ``build/handoff/1200mhz/`` from the speed grade's,
+``build/handoff/compact/`` from the compact derivative's and
+``build/handoff/metal_eco/`` from the metal-only ECO's. ``make
+handoff-frozen``, ``handoff-eco``, ``handoff-1200mhz``, ``handoff-compact``
+and ``handoff-metal_eco`` build one level each, and ``make
+handoff-view-check`` compares each level's timing views with its block. Every
+level carries the same file names, and the two levels with spare cells add
+the spare-cell list.
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +152,9 @@ timing views with its block. Every level carries the same file names.
      - ``jeannette_bin.v``
      - final netlist with the scan chains
    * - constraints
-     - ``jeannette_bin.func.sdc``, ``jeannette_bin.shift.sdc``
-     - the two sign-off modes, standalone
+     - ``jeannette_bin.func.slow.sdc``, ``jeannette_bin.func.typical.sdc``,
+       ``jeannette_bin.func.fast.sdc`` and the same three of ``shift``
+     - the two sign-off modes, standalone, one file per corner
    * - pin order
      - ``jeannette_bin.pins``
      - pin, edge, order along the edge, layer, centre
@@ -186,7 +190,7 @@ Corners
 
 ASAP7 has one set of extraction rules, so the three SPEF files differ only in
 their header. Each timing view is written in a session that loads only its own
-corner, from the functional constraints without the driving cells, so that the
+corner, from that corner's functional constraints without the driving cells, so that the
 clock pin's driver is not counted into every arc. The SRAMs have only a typical
 timing view, derated by 10% at every corner, so figures that rest on it are
 estimates.
@@ -239,19 +243,20 @@ should use the two sign-off modes.
 
 The port budgets count from the mean clock arrival at the block's registers.
 The project's constraints find that register on the loaded layout, with a
-helper of the sign-off installation. The hand-off files are written from a
-timing session of the slow corner with extracted parasitics, after that
-helper has run. Each budget then names its register by ``-reference_pin``, and
-the files need nothing beyond the netlist. They also propagate every clock.
+helper of the sign-off installation, and each corner finds its own. The
+hand-off files are therefore written per corner, each from a timing session of
+that corner alone with extracted parasitics, after that helper has run. Each
+budget then names its register by ``-reference_pin``, and the files need
+nothing beyond the netlist. They also propagate every clock. Use each corner's
+file with that corner's timing view. The slow corner's file timed at the fast
+corner reads port slack up to 15 ps off, because the other register shares a
+different part of the clock tree with each port's register (run record
+*Hand-off constraints per corner*).
 
-``make handoff`` times both SDC files of each mode in fresh sessions on the
-extracted layout, and fails if either matches nothing or if a port's worst
-setup or hold slack differs from that under the project's constraints:
-
-- by more than 0.5 ps at the slow corner, whose register the files name;
-- by more than 10 ps at the fast corner, where the project's constraints pick
-  another register near the mean, whose different clock path moves port
-  slack by a few ps.
+``make handoff`` times the project's and the hand-off constraints of each mode
+in fresh sessions on the extracted layout at the slow and the fast corner, and
+fails if either matches nothing or if a port's worst setup or hold slack
+differs by more than 0.5 ps.
 
 Scan chains and bumps
 ---------------------
@@ -322,7 +327,7 @@ For the chip, only the clocks and the views change:
 - Port budgets keep their values in picoseconds (450, 500 and 550 ps outside,
   1.0 ns each way on the register interface), and the test ports keep half the
   period outside. The grade's functional constraints are
-  ``jeannette_bin.func.sdc`` in its own hand-off folder, and the shift
+  ``jeannette_bin.func.*.sdc`` in its own hand-off folder, and the shift
   constraints are the released ones.
 - The timing views, netlist and SPEF are the grade's own, and must not be
   mixed with a released level's. Each SRAM is taken at 3.6 mW at 1.2 GHz.
@@ -386,3 +391,106 @@ names as the other levels. Its GDS, LEF, netlist, SPEF files, Liberty views,
 pin order, scan chains and bump map are the level's own and must not be mixed
 with those of another level. The SDC files are the released ones, written out
 with the level's own reference register.
+
+Metal-only ECO level
+====================
+
+The level ``jeannette_bin_metal_eco`` is the compact derivative with the
+stall-accounting change made in the metal layers alone. It connects three
+spare cells of the compact layout and reroutes 13 nets. Every cell, fill and
+tap, the clock tree, the pins, the pin order, the outline and the bump map
+are those of the compact level with spare cells, so the base masks of that
+level serve both.
+
+For the chip the change is in two registers only. INPUT_STALLS counts a stall
+only while the core's view of ENABLE is set, and STATUS bit 4 (STALLED) shows
+that a stall has been counted since the last COUNTER_CLEAR or core reset.
+*Jeannette-BIN interface*, section Metal-only ECO: stall accounting, gives
+the exact cycles. No port, address or reset value changes, and the
+constraints are the compact level's. The ECO takes no flip-flop, so the scan
+chains are the compact level's too.
+
+Hand-off
+--------
+
+``make handoff-metal_eco`` writes ``build/handoff/metal_eco/`` with the file
+names of the compact level, after the compact level's own folder, against
+which it compares its pins. The LEF pins and the pin order must equal the
+compact level's in shape and position, and the comparison fails on any
+difference. The GDS, netlist, SPEF files and Liberty views are the level's
+own and must not be mixed with the compact level's.
+
+Both levels with spares also carry ``jeannette_bin.spares.csv``, one line for
+every spare cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``cell``
+     - instance name
+   * - ``island``
+     - island number
+   * - ``master``
+     - library cell
+   * - ``x_um``, ``y_um``
+     - placed origin of the cell
+   * - ``taken_pins``
+     - pins that an ECO has connected to the function, empty for a free
+       cell
+
+Spare cells
+-----------
+
+The compact layout holds 36 islands of 16 cells each, 576 cells and
+62.5 um2 in all. Their mix, grid and reach are derived in *Jeannette-BIN
+specification*, section Spare cells. A later metal-only change finds them by
+name:
+
+- Cells are named ``spare_<island>_<cell>_<n>`` (``spare_07_nor2_1``), and
+  the island's tie nets ``spare_<island>_low`` and ``spare_<island>_high``.
+  Islands are numbered row by row from the south-west corner of the strip
+  below the SRAM band, then channel by channel from west to east and south
+  to north.
+- Every input of a spare gate or buffer, and the D input of every spare
+  flop, is on its island's TIELO or TIEHI, and every spare output is open.
+  NOR2 and OAI22 inputs are tied high, all others low.
+- The gates, buffers and ties carry a dont-touch, which the change clears on
+  the cells that it takes.
+- The two spare flip-flops of each island are scan flops in the seven
+  ``clk`` chains, on ungated ``clk`` leaves, with ``scan_en`` on their scan
+  enable and D tied low. A flop taken keeps its place in the tree and in its
+  chain. None is on ``axi_clk``.
+
+A change takes the nearest free spare of each kind, disconnects its tie and
+connects it to existing nets. Only the changed nets are routed, in a session
+in which every other net is held as special wiring, and every other net's
+wiring is compared with the base's. The metal-only ECO stage does exactly
+this and serves as the pattern. Before a change, the island table below
+shows what is free.
+
+.. list-table:: Spare cells taken by the stall-accounting change
+   :header-rows: 1
+
+   * - Cell
+     - Island
+     - Drives
+   * - ``spare_03_inv_1`` (INVx1)
+     - 03
+     - ``n_enable_stall``, the stall condition inverted, into the NOR2
+   * - ``spare_03_nor2_1`` (NOR2xp67)
+     - 03
+     - the D input of ``u_input.event_stalled``, the stall condition AND
+       ``control_enable``
+   * - ``spare_04_aoi22_1`` (AOI22xp5)
+     - 04
+     - the D input of ``u_registers.status[4]`` (STALLED)
+
+Islands
+-------
+
+The table is written by ``make spare-table`` from the metal-only ECO's final
+layout.
+
+.. include:: spare_cells.rst

@@ -2,6 +2,88 @@
 Jeannette-BIN release notes
 ============================
 
+Release 1.3
+===========
+
+Release 1.3 prepares the compact derivative for changes after its tape-out, when only the metal
+masks can change, and proves it with one change made in metal alone. The compact level is laid
+out again with 36 islands of spare cells, and a fifth level, ``jeannette_bin_metal_eco``, adds
+a change of stall accounting on that layout by rewiring three spare cells. The frozen, ECO and
+1.2 GHz levels are unchanged.
+
+Contents
+--------
+
+- Everything of release 1.2, with the same RTL, trace-group patch, bench, cases and constraints.
+- Spare cells in the compact level: ``flow/spares.tcl``, run by the placement stage after the
+  first global placement when the level's settings ask for it, places 36 islands of 16 cells
+  (576 cells, 62.5 um2) and fixes them. The gates, buffers and ties carry a dont-touch, and the
+  72 spare flops sit in the ``clk`` chains. The floorplan check holds the island count, the
+  mix and the distance from every cell to an island.
+- The stall-accounting change as ``eco/stall_accounting.patch``, applied after the trace
+  group's patch to a copy in ``build/metal_eco/src``. INPUT_STALLS counts a stall only while the
+  core's ENABLE is set, and STATUS bit 4 (STALLED) shows that a stall was counted since the last
+  COUNTER_CLEAR or core reset. The bench gains the ``stalls`` run and changes to ``axi`` and
+  ``resets``.
+- The metal-only ECO stage (``flow/metal_eco*.tcl``, ``scripts/def_splice.py``), which takes the
+  nearest spare cells on the compact final database, routes only the changed nets with every
+  other net held, and splices their wiring back. Its sign-off configuration
+  ``signoff/jeannette_bin_metal_eco.toml`` includes the compact limits, keeps base layers,
+  clock tree, pins, pin order and outline against the compact final layout, and sets goals of
+  0 cells added, removed, moved or resized and at most 20 nets rerouted.
+- The level's hand-off in ``build/handoff/metal_eco``, with a full pin comparison against the
+  compact level, and the spare-cell list ``jeannette_bin.spares.csv`` at both levels with
+  spares. ``make spare-table`` writes the island table of the integration notes.
+- CI runs the metal-only ECO's bench, the compact level's placement with its floorplan check,
+  and the early sign-off checks on the synthesized netlists of the ECO level, the grade and the
+  metal-only ECO.
+- The specification's section Spare cells and a metal-only ECO, the interface's section
+  Metal-only ECO: stall accounting, rows 66 to 69 of the design review, and the run records
+  compact-spares, compact-spares-signoff, metal-eco-layout and metal-eco-signoff.
+
+Checks
+------
+
+- The compact level with spares (compact-spares-signoff, commit 7910e86) gave SIGNOFF PASS with
+  29 checks passed and recorded its figures in runs/signoff.csv. Its own checks passed on the
+  same layout in run compact-spares. Figures: setup +52.2 ps at SS, hold +7.1 ps at FF,
+  ``clk`` insertion 342.2 ps late-derated, skew 48.0 ps, SLVT 5.5%, power 64.1 mW and IR drop
+  1.28% (both estimates), 51,725 placed cells with the spares, 72.2% utilization.
+- The metal-only ECO (metal-eco-signoff, commit b9411fe) gave SIGNOFF PASS with 29 checks
+  passed, the frozen check with 0 changes and the goals among them (0 cells added, removed,
+  moved or resized, 13 nets rerouted against 20), and recorded its figures. Its own checks
+  passed in the same run. Figures: setup +40.4 ps at SS on the new enable term, hold +7.2 ps at
+  FF, ``clk`` insertion 342.2 ps and skew 48.0 ps as at the base.
+- The patched bench passed all eleven runs in sign-off, with coverage of 99.8% of lines and
+  branches and 30 of 30 and 20 of 20 mutants. Six hand-made mutants of the change were each
+  caught (*Jeannette-BIN verification*, section Metal-only ECO level).
+- CI passed 20 of 20 steps in 10.0 minutes (run ci-1.3), from a fresh clone of commit 6794f9e
+  on 7 of the 15 cores while a sign-off used the other 8.
+- The release run of release 1.3 is listed in runs/ once it has ended.
+
+Skipped or left open
+--------------------
+
+- ``clk`` insertion at the compact level and the metal-only ECO is 342.2 ps late-derated
+  against 350 ps, where release 1.2 had 318.0 ps. With the fixed islands the timing-driven
+  placement set the registers differently, and the tree came out 9 levels deep instead of 7,
+  with a detour of about 50 um to its latest SRAM clock pin. The spare flops are not the cause
+  (run compact-spares). Any later change to the tree's wires has 7.8 ps to work with.
+- The sticky bit uses the register ``u_registers.status[4]``, which synthesis kept with its D
+  tied low, instead of a spare flop as the plan had it. Its output already reaches
+  ``s_axi_rdata[4]`` through the STATUS read multiplexer, so no new read path is needed, and
+  its name matches the patched RTL's register, which lets the equivalence checks pair them. The
+  72 spare flops stay free for a later change.
+- In the simulator's four-state runs, workload, split and overflow fail on unknown bits of the
+  second trace word, on the sources patched with the trace group with or without this change.
+  Sign-off's bench runs two-state and passes. The cause is not found.
+- The worst setup path of the metal-only ECO is its enable term, ``prim_valid`` into
+  ``u_input.event_stalled``, at +40.4 ps.
+- From earlier releases: hold at FF has 7.0 ps of margin at the frozen and ECO levels and
+  4.9 ps at the grade, ``clk`` insertion 4.5 ps at the ECO level, the grade's SLVT share of
+  17.5% is not broken down, the typical corner's timing view is not compared at any level, the
+  SRAMs have typical-only views and no layout, and antenna rules are not checked.
+
 Release 1.2
 ===========
 

@@ -1620,6 +1620,12 @@ bump count suggested, with its worst point at group 2's pools rather than at the
 corner. Setup has 40 ps less than at the ECO level, on the same hold-queue read path, and hold at
 FF 1 ps less, into an SRAM input.
 
+These are release 1.2's figures, without spare cells. With the islands of section Spare cells
+and a metal-only ECO the level was laid out and signed off again, and its measured results are
+given in that section. Setup and hold changed by a few picoseconds and the power by 0.3 mW,
+while ``clk`` insertion rose from 318.0 to 342.2 ps late-derated and skew from 32.3 to 48.0 ps
+(runs compact-spares and compact-spares-signoff).
+
 Spare cells and a metal-only ECO
 ================================
 
@@ -1888,3 +1894,89 @@ a counted stall before it and a STATUS read in the first cycle after it. The
 resets are the core reset alone in mid-traffic, the AXI reset alone at its
 minimum length and both together, with a stall set in each ``clk`` phase of
 the ``axi_clk`` cycle.
+
+Measured results
+----------------
+
+The compact level was laid out again with the islands (run compact-spares) and signed off on
+that layout (run compact-spares-signoff, commit 7910e86). The metal-only ECO was wired on its
+final database (run metal-eco-layout) and signed off (run metal-eco-signoff, commit b9411fe).
+Both sign-off runs gave SIGNOFF PASS. Insertion, skew, the SLVT share and the island figures
+come from the level's own checks.
+
+.. list-table:: Spare cells and the metal-only ECO, measured
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Compact with spares
+     - Metal-only ECO
+   * - spare cells
+     - 36 islands of 16, 576 cells, 62.5 um2
+     - 36 islands, 576 cells, 62.5 um2
+     - 3 taken, 573 free
+   * - largest distance from a cell to an island
+     - at most 21 um
+     - 19.3 um at placement
+     - 19.4 um at the final layout
+   * - cells added, removed, moved, resized
+     - 0
+     - n/a
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - at most 20
+     - n/a
+     - 13
+   * - setup, SS
+     - at least 0
+     - +52.2 ps (``list_ready`` into the drain)
+     - +40.4 ps (``prim_valid`` into ``u_input.event_stalled``)
+   * - hold, FF
+     - at least 0
+     - +7.1 ps (``scan_in[4]`` into a scan input)
+     - +7.2 ps (the same path)
+   * - ``clk`` insertion, late-derated
+     - at most 350 ps
+     - 342.2 ps, skew 48.0 ps
+     - 342.2 ps, skew 48.0 ps
+   * - ``axi_clk`` insertion, late-derated
+     - at most 420 ps
+     - 321.6 ps, skew 12.6 ps
+     - 321.7 ps, skew 12.6 ps
+   * - SLVT
+     - at most 28%
+     - 5.5%
+     - 5.5%
+   * - standard-cell area, utilization
+     - release 1.2's 71.5% and about 0.2 points for the spares
+     - 8,345.2 um2, 72.2%
+     - the same
+   * - strip, channels at global placement
+     - at most 56%, 30% to 55%
+     - 49.7%, 51.5% to 52.7%
+     - the compact placement
+   * - static IR drop
+     - at most 3%
+     - 1.28% VDD, 1.18% VSS (estimate)
+     - the same
+   * - power
+     - none
+     - 64.1 mW (estimate)
+     - 64.1 mW (estimate)
+   * - scan
+     - every register, spare flops in the ``clk`` chains
+     - 8 chains, 13,838 scan flops
+     - unchanged
+
+The islands cost what was derived at placement and global route, 0.4 points of density in the
+strip and 0.3 in each channel. The final layout came out with 189 um2 more cells, not 62.5 um2,
+and ``clk`` insertion rose by 24 ps, because the tree grew from 7 to 9 levels. The cause is the
+timing-driven placement around the fixed islands, not the spare flops (run compact-spares).
+That leaves 7.8 ps of the 350 ps, where section Targets of the metal-only ECO counted on 32 ps.
+
+The ECO took three gates and no flip-flop, as section The ECO's logic planned. It changed 13
+nets, routed 12 of them with 257 um of new wire and removed the wiring of the former tie on
+the D input of ``status[4]``. No other wire moved, so insertion and hold at FF stayed within
+0.1 ps of the base. The derivation above gave 12 nets for two islands. The thirteenth is the
+TIEHI net of island 04, which gains the AOI22's second clear input. The enable term is now the
+worst setup path of the level, with +40.4 ps.

@@ -604,6 +604,138 @@ latency and threshold-voltage share. The floorplan check also holds its core and
 spans below the SRAM band and the region densities at global placement, and the clock check
 measures insertion and skew on its routed database.
 
+Metal-only ECO level
+====================
+
+The stall-accounting change is verified on a patched copy of its own (``make metal-eco-src``,
+``build/metal_eco/src``), in which the stall-accounting patch follows the trace group's. The
+patch changes the bench with the RTL, and the level's design description adds an eleventh run,
+``+test=stalls``. The model and the case generator predict no counter or STATUS value, so they
+are unchanged, and the new run reuses the ``passes`` cases.
+
+Every run
+---------
+
+The bench's stall tally now counts a stall only while its own copy of the core's ENABLE is 1.
+That copy takes a CONTROL write from edge B + 1, is cleared by an AXI reset from edge A1 + 2 and
+is held at 0 until edge E4 + 1 after a core reset, as *Jeannette-BIN interface*, section
+Metal-only ECO: stall accounting, gives them. Because no stall can count through a core reset,
+INPUT_STALLS is now compared after a core reset too, where the frozen bench skipped it until the
+next COUNTER_CLEAR. STATUS at rest must show STALLED exactly when the tally has counted a stall
+since the last clear or core reset.
+
+New and changed runs
+--------------------
+
+Where a stall must be counted but never accepted, the bench holds the list port during a pass,
+so that the drain stops at its first beat and the pass-end stall keeps ``prim_ready`` low with
+ENABLE set. A single stall is one cycle of ``prim_valid`` at a chosen offset from an AXI
+handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Checks
+   * - ``stalls`` (new)
+     - - A primitive waiting with ENABLE at 0 counts nothing, and setting ENABLE adds exactly
+         one stall and sets STALLED.
+       - A primitive held behind a held drain across ENABLE cleared, a COUNTER_CLEAR with ENABLE
+         at 0 and ENABLE set again, and ENABLE cleared and set in traffic. INPUT_STALLS and
+         STALLED are read at each step.
+       - Twelve single stalls against a write that sets ENABLE and twelve against one that
+         clears it. A stall must count exactly when it is sampled at B + 2 or later for the
+         set, and at B + 1 or earlier for the clear. The trials must reach offsets 1 to 3.
+       - After one stall, STALLED must hold over six reads 20 cycles apart, with INPUT_STALLS at
+         1.
+       - A STATUS read and an INPUT_STALLS read against one stall each, at twelve offsets. Each
+         read must be ordered against the stall, and the last offset at which it still returns
+         the stall must be the same for both, since STALLED is set at the edge that counts it.
+       - Twelve single stalls against a COUNTER_CLEAR. A stall sampled at B + 1 or earlier must
+         leave INPUT_STALLS and STALLED at 0, and one sampled at B + 2 must set both. The
+         trials must reach offsets 0 to 2.
+       - A counted stall, set in each of the two ``clk`` phases of the ``axi_clk`` cycle, then a
+         core reset alone, an AXI reset alone at its minimum length and both together, with a
+         drain held. The first STATUS read after the reset must show STALLED only after the AXI
+         reset alone, which must also leave INPUT_STALLS at 1. After the core reset alone, the
+         next pass's primitive waiting through the control mask must count exactly one stall.
+   * - ``axi`` (changed)
+     - STATUS bit 4 is part of the reset value checked. The two sweeps of a single stall
+       against a counter read and against COUNTER_CLEAR now hold the input with a held drain,
+       with ENABLE set, since a stall with ENABLE at 0 no longer counts.
+   * - ``resets`` (changed)
+     - STATUS bit 4 is part of the value checked after power-up. The COUNTER_CLEAR answered at
+       E3 and at E4 after a core reset is now made with ENABLE at 0 and a primitive held, so
+       INPUT_STALLS and STALLED must both read 0 whichever edge takes the clear.
+
+On the patched copy the lock, design and bench checks passed, with 14 of 14 bench items
+(``make metal-eco-ci``, also a step of CI).
+
+Mutants of the change
+---------------------
+
+Six mutations of the change were made by hand in a scratch copy of the patched sources, and each
+was caught. No script for them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Mutant
+     - Runs that fail
+   * - enable term removed from the stall event
+     - stalls, resets
+   * - enable ANDed at the counter, one cycle late
+     - stalls, resets
+   * - STALLED not cleared by COUNTER_CLEAR
+     - stalls, axi, resets
+   * - STALLED cleared by the AXI reset
+     - stalls
+   * - the clear loses to a stall in the same cycle
+     - stalls
+   * - STALLED not held
+     - all eleven runs
+
+Sign-off and own checks
+-----------------------
+
+The level's sign-off (run metal-eco-signoff) ran the bench, coverage and mutants on the patched
+design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 14 of 14 items, all eleven runs with ``BENCH PASS``, sustained rate 0.768
+   * - gate-level runs
+     - 22 of 22, the eleven runs on the synthesized and the final netlist, each from three
+       random starts and an all-ones start
+   * - coverage
+     - 99.8% of lines (960 of 962) and 99.8% of branches (422 of 423). The points left are the
+       drain's case default, as at the other levels.
+   * - mutants
+     - 30 of 30 over all modules, 20 of 20 in control logic
+   * - equivalence
+     - the final netlist equal to the patched synthesis and to the patched RTL, 157 outputs and
+       13,823 register next states
+
+The own checks ran on the level's final database in the same run and passed: scan shift
+through the eight chains (13,838 scan flops, the 72 spares among them), the four-state reset
+check on the synthesized and final netlists, append latency (7 edges), the SLVT share (5.5%),
+the floorplan check with the spare count (36 islands of 16 cells, every cell within 19.4 um of
+an island, 0 misses) and the clock check (``clk`` 342.2 ps late-derated, skew 48.0 ps).
+
+Open items
+----------
+
+- In the simulator's four-state runs, workload, split and overflow fail on unknown bits of the
+  second trace word. They fail on the sources patched with the trace group alone as well as on
+  this level's, so the stall-accounting change does not cause it. Sign-off's bench runs two-state
+  and passes. The cause has not been found, and the failure is not fixed.
+
 What is not checked
 ===================
 

@@ -238,3 +238,43 @@ taps and fill. Each run has a short record beside this file.
      - 0
      - 0
      - 8345
+   * - compact-spares-signoff
+     - 7910e86 (layout of compact-spares)
+     - compact derivative with spare islands, whole sign-off with ``--record``, SIGNOFF PASS;
+       own checks in compact-spares
+     - +52.2
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 8345
+   * - metal-eco-layout
+     - scripts of f38e9bf, run before they were committed
+     - metal-only ECO stage on the compact final layout to GDS, with the frozen check and the
+       ECO goals of sign-off only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - 8345 (cells unchanged)
+   * - metal-eco-signoff
+     - b9411fe (layout of metal-eco-layout)
+     - metal-only ECO, own checks and whole sign-off with ``--record``, SIGNOFF PASS; 0 cells
+       added, removed, moved or resized, 13 nets rerouted
+     - +40.4
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 8345
+   * - handoff-corners
+     - 7910e86, then cb22cac (layouts of compact-spares-signoff and metal-eco-signoff)
+     - hand-off of the compact and metal-only ECO levels: fast-corner port slack of the one SDC per
+       mode missed by up to 14.9 ps, equal at both corners with one SDC per corner
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8345

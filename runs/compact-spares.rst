@@ -110,11 +110,20 @@ topology follows from it. The level still passes its limits, but ``clk`` inserti
 7.8 ps of the 350 ps instead of 32 ps, and hold at FF has 6.3 ps in the flow. The metal-only ECO
 must therefore measure any change to the tree's wires against this margin.
 
+Picture
+-------
+
+.. image:: compact_layout.png
+
+The picture (``make compact-picture``, drawn later from this layout's GDS) frames and numbers
+the islands, with each group's logic in its own colour and the SRAMs named.
+
 Not run
 -------
 
-Sign-off was not run on this layout, nor the equivalence check, the hand-off or the layout
-picture. The frozen, ECO and 1.2 GHz levels were not rebuilt. Only the compact flow with
+Sign-off, the equivalence check and the hand-off were not run in this record. Sign-off of
+this layout followed in run compact-spares-signoff. The frozen, ECO and 1.2 GHz levels were not
+rebuilt. Only the compact flow with
 ``SPARE_CELLS=0`` shows that the hook does nothing without the setting.
 
 Islands

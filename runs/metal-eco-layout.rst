@@ -114,6 +114,12 @@ level's bound of 20. It counts ``net7073``, whose wiring was removed.
 Every clock wire on M4 to M7 of the compact layout has the default width, so the held clock nets
 need no spacing beyond the layer rules.
 
+.. image:: metal_eco_nets.png
+
+The picture (``make metal-eco-picture``) zooms on the three spare cells and the three registers
+that they serve, with the changed nets in red over the faded layout. The long wires join the
+AOI22 in island 04 with ``event_stalled`` to the west and ``status[4]`` to the east.
+
 Timing before and after
 -----------------------
 
@@ -186,7 +192,7 @@ What was not checked
 --------------------
 
 - The rest of the sign-off, equivalence to the patched RTL and the level's own checks were not
-  run in this record. The goals check failed only on figures that the checks not run would
+  run in this record. They followed on the same layout in run metal-eco-signoff. The goals check failed only on figures that the checks not run would
   measure. The scan chains were not simulated, although no chain connection changed.
 - Port paths are left to sign-off, for the reason above, and so is every figure under the
   sign-off's own extraction.
