@@ -665,11 +665,9 @@ limits, its flow settings and floorplan stage, and the floorplan's log.
 Review of the spare cells and the metal-only ECO
 ================================================
 
-The spare cells and the metal-only ECO were reviewed from the plan, with
-only the requirements, the plan, the released specification and interface,
-and the released RTL, hunting faults in ordinary operation, at resets and
-mode changes, and against the budgets. Rows 66 to 69 carry findings 22 to 25
-of that review.
+Rows 66 to 69 carry findings 22 to 25 of the plan's review of the spare
+cells and the metal-only ECO. The specification's section Spare cells and a
+metal-only ECO had no review of its own before the layout.
 
 .. list-table::
    :header-rows: 1
