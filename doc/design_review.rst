@@ -666,8 +666,11 @@ Review of the spare cells and the metal-only ECO
 ================================================
 
 Rows 66 to 69 carry findings 22 to 25 of the plan's review of the spare
-cells and the metal-only ECO. The specification's section Spare cells and a
-metal-only ECO had no review of its own before the layout.
+cells and the metal-only ECO. Rows 70 to 76 come from a single review of the
+specification's section Spare cells and a metal-only ECO and the interface's
+section Metal-only ECO: stall accounting, with only the requirements, the
+plan, the level's limits and the two sections. It was done after the level's
+sign-off run, not before its layout, so its fixes are to the documents.
 
 .. list-table::
    :header-rows: 1
@@ -723,6 +726,74 @@ metal-only ECO had no review of its own before the layout.
        at its minimum length and both together, a STATUS read in the first
        cycle after each, a stall set in each ``clk`` phase of the
        ``axi_clk`` cycle)
+   * - 70
+     - A primitive waits with the binner idle and software sets ENABLE.
+       ``control_enable`` rises at B + 1 and ``prim_ready`` at B + 2, so the
+       stall sampled at B + 2 counts and sets STALLED with no back-pressure
+       from the binner. At a write clearing ENABLE, a real stall sampled at
+       B + 2 is not counted.
+     - serious
+     - No change. The request counts a cycle when ``control_enable`` is 1 in
+       that same cycle, and plan finding 22 gives one count for a primitive
+       waiting across a write that sets ENABLE. The interface states that
+       stall. A term delayed by one cycle would need a spare flop and depart
+       from the request, so it is left to the request's owner.
+     - test=stalls (exactly one stall sampled at B + 2 at a rising ENABLE,
+       none from B + 2 at a falling one)
+   * - 71
+     - A stall set at the ``clk`` edge before the ``axi_clk`` edge at which
+       a STATUS read is registered lies in the same ``axi_clk`` cycle, yet
+       the read returns 1, against "a read in the same cycle as a set
+       returns the value from before it".
+     - moderate
+     - The interface names the edge R at which ``s_axi_rvalid`` rises. A set
+       or clear at R is not seen, one at R - 1 or earlier is.
+     - test=stalls (reads racing one stall at each offset, a stall set in
+       each ``clk`` phase of the ``axi_clk`` cycle)
+   * - 72
+     - The whole-database route named as a fallback moves other wires, so it
+       fails the stage's wiring compare and the goal on nets rerouted, and
+       [frozen] keeps no wires.
+     - moderate
+     - The specification drops the fallback for this level and says that
+       the stage's compare holds every other net's wiring, the vias and the
+       supply wiring.
+     - run metal-eco-layout (52,560 nets identical, 0 differences)
+   * - 73
+     - The timing budget quotes release 1.2's base (135.6 ps on the primitive
+       input, hold +6.0 ps, 32 ps of insertion in hand), while the ECO's base
+       is the layout with spares (7.8 ps of insertion in hand).
+     - moderate
+     - The budget is restated on the base with spares: setup +52.2 ps, hold
+       +7.1 ps at FF, ``clk`` insertion 342.2 ps.
+     - runs compact-spares-signoff and metal-eco-signoff (setup +40.4 ps on
+       ``prim_valid`` into ``u_input.event_stalled``)
+   * - 74
+     - The hold risk is given as the sticky bit's loop, which launches and
+       captures at one clock pin. The paths that cross ``clk`` leaves carry
+       up to 48 ps of skew.
+     - minor
+     - The specification names ``event_stalled`` into ``status[4]`` and
+       ``control_enable`` into ``event_stalled`` as the hold candidates.
+     - run metal-eco-layout (hold at FF +60.7 ps and +50.0 ps at the two
+       registers), run metal-eco-signoff (+7.2 ps, elsewhere)
+   * - 75
+     - The net derivation gives 12 nets for two islands, while the routed ECO
+       took island 04's TIEHI for the AOI22's second clear input and
+       rerouted 13. The plan still puts the sticky bit in a spare flop.
+     - minor
+     - The derivation adds the TIEHI net. The specification says that the
+       change rests on synthesis keeping ``status[4]``, which the stage
+       checks, and that a spare flop takes the bit otherwise.
+     - run metal-eco-signoff (goals, 13 nets against 20)
+   * - 76
+     - "A COUNTER_CLEAR that the control mask drops leaves STALLED" can't be
+       tested, since a dropped clear acts by E4 and STALLED can first be set
+       at E5 + 1.
+     - minor
+     - The sentence is replaced by the testable rule that STALLED stays 0
+       until E5 + 1 after a core reset.
+     - test=stalls (core reset case, the first STATUS read after it)
 
 Credit rule of finding 18
 =========================

@@ -748,13 +748,16 @@ stall, E + 1 for a stall sampled at E, and holds until one of the following:
   clear wins over a stall counted at that edge (the one sampled at B + 1),
   so STALLED is 0 after B + 2 just as INPUT_STALLS loses that stall. A stall
   sampled at B + 2 or later sets it again at the next edge.
-- A core reset clears it with the rest of the core state. A COUNTER_CLEAR
-  that the control mask drops leaves it.
+- A core reset clears it with the rest of the core state. After a core reset
+  STALLED stays 0 until edge E5 + 1 at the earliest, since no stall counts
+  before E5.
 
 An AXI reset alone leaves STALLED as it was, because it is core state like
-the counters. The bit is read like the other STATUS bits. STATUS is a core
-register read across to ``s_axi_rdata``, and a read in the same cycle as a
-set or a clear returns the value from before it, as for a counter.
+the counters. The bit is read like the other STATUS bits. STATUS and the
+counters are core registers, registered into ``s_axi_rdata`` at the
+``s_axi_aclk`` edge R at which ``s_axi_rvalid`` rises. A set or a clear at the
+``clk`` edge R is not seen by that read, and one at edge R − 1 or earlier is,
+whichever ``clk`` phase of the ``axi_clk`` cycle it falls in.
 
 Requests that meet
 ==================

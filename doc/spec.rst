@@ -1812,7 +1812,11 @@ gates take the registers' QN nets.
   reset, while the AXI reset does not reach it.
 
 The change takes three gates and no flip-flop, from one island or from two
-where ``u_input.event_stalled`` and ``status[4]`` sit apart. The spare flops
+where ``u_input.event_stalled`` and ``status[4]`` sit apart. It rests on
+synthesis keeping ``status[4]`` as a register with its read path, which the
+ECO stage checks before it rewires anything. Where a later base loses that
+register, the sticky bit takes a spare flop, which is already in a chain and
+on a ``clk`` leaf. The spare flops
 stay unused for a later change. A hold fix, if one is needed, uses a spare
 buffer.
 
@@ -1823,10 +1827,12 @@ The detailed router, given the whole database, also moves neighbouring wires
 and the clock trunks, and neither a fixed wire type nor a dont-touch stops
 it. The changed nets are therefore routed in a scratch session read from the
 DEF, in which every other net is held as special wiring, and their wiring is
-spliced into the patched DEF. No other wire moves, and the stage compares
-every other net's wiring with the base's and fails on any difference. If the
-scratch route cannot be made to work, the whole-database route stays, and its
-nets rerouted, ``clk`` insertion and hold at FF are measured and recorded.
+spliced into the patched DEF. No other wire moves. The stage compares every
+other net's wiring, every via and the supply wiring with the base's and fails
+on any difference, since sign-off's [frozen] keeps hold cells, the tree's
+cells and sinks, pins and outline, but not wires. A whole-database route
+would fail that compare and the goal on nets rerouted, so it is no fallback
+for this level.
 
 Targets of the metal-only ECO
 -----------------------------
@@ -1844,6 +1850,7 @@ rerouted follows from the connections above:
                   the former constant net on status[4]'s D             1
    one island     3 + 5 + 2 + 1                                     = 11
    two islands    and the second island's low tie net               = 12
+   AOI22's B2     on its island's TIEHI, whose net gains a load       + 1
    hold buffer    its output net                                      + 1
 
 We set the goal at 20 nets rerouted. That leaves room for a second hold
@@ -1853,16 +1860,20 @@ Timing budget:
 
 - The enable term adds an INV, a NOR2 and two nets to and from the island to
   the path from ``prim_valid`` into ``u_input.event_stalled``. A net to a
-  spare up to about 21 um away adds roughly 10 to 20 ps at SS. The worst
-  primitive-input path had 135.6 ps of setup slack at the compact level
-  (run compact-signoff), which leaves room for both gates and both nets.
-- The sticky bit's loop is one gate long, so the short paths at FF are the
-  risk, not setup. At release 1.2 the compact level's hold at FF was
-  +6.0 ps. A spare buffer in the same island is the fix.
-- The ECO touches no clock net. ``clk`` insertion had 32 ps in hand at the
-  compact level (318.0 ps late-derated against 350 ps), so any move of the
-  tree's wires must be measured. The level's clock check measures insertion
-  and skew on the ECO's database.
+  spare up to about 21 um away adds roughly 10 to 20 ps at SS. The base is
+  the compact layout with spares (run compact-spares-signoff), whose worst
+  setup path has +52.2 ps, so the new path must be timed at sign-off.
+- The short paths at FF are the risk, not setup. The sticky bit's loop
+  launches and captures at the same clock pin, so it carries no skew. The
+  paths that cross leaves do: ``event_stalled`` QN into ``status[4]`` D (input
+  unit to register file) and ``control_enable`` QN into ``event_stalled`` D,
+  where a late capture leaf takes up to the base's 48 ps of ``clk`` skew off
+  the slack. The base's hold at FF is +7.1 ps. A spare buffer in the island
+  of the capturing register is the fix.
+- The ECO touches no clock net. ``clk`` insertion has 7.8 ps in hand on the
+  base (342.2 ps late-derated against 350 ps, run compact-spares), so no
+  wire of the tree may move. The level's clock check measures insertion and
+  skew on the ECO's database.
 
 Sign-off
 --------
