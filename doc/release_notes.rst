@@ -59,7 +59,12 @@ Checks
   caught (*Jeannette-BIN verification*, section Metal-only ECO level).
 - CI passed 20 of 20 steps in 10.0 minutes (run ci-1.3), from a fresh clone of commit 6794f9e
   on 7 of the 15 cores while a sign-off used the other 8.
-- The release run of release 1.3 is listed in runs/ once it has ended.
+- Release run release-1.3 (runs/release-1.3.rst): commit cb22cac from a clean checkout with an
+  empty build folder, ``make signoff handoff handoff-view-check SIGNOFF_FLAGS=--release``, 78
+  minutes, exit 0. SIGNOFF PASS at all five levels (29, 30, 30, 30 and 30 checks passed), each
+  with its record check. The own checks passed at every level, the hand-off of every level was
+  written with port slack equal to the project's at both corners, and all 20 view comparisons
+  passed. Later commits change documents only.
 
 Skipped or left open
 --------------------

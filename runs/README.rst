@@ -278,3 +278,13 @@ taps and fill. Each run has a short record beside this file.
      - n/a
      - n/a
      - 8345
+   * - release-1.3
+     - cb22cac
+     - all five levels from a clean checkout, whole sign-off with ``--release``, SIGNOFF PASS at
+       all five; hand-off and view check of every level
+     - +86.9 / +86.6 / +34.4 / +52.2 / +40.4
+     - 0
+     - +7.0 / +7.0 / +4.9 / +7.1 / +7.2
+     - 0
+     - 0
+     - 8174 / 8196 / 8458 / 8345 / 8345

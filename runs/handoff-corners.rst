@@ -72,4 +72,4 @@ kept.
 The view check passed at both levels with the per-corner constraints: ports on ``clk`` within
 0.6 ps at the slow corner and 0.3 ps at the fast one, and the register interface only worse in
 the view, as before. The frozen, ECO and 1.2 GHz levels were built with the new rules only in the
-release run of release 1.3.
+release run of release 1.3 (run release-1.3), where all five passed.

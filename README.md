@@ -40,7 +40,12 @@ metal-only ECO on it:
 The RTL in `rtl/` is unchanged since release 1.0. The frozen, ECO and grade levels were last
 signed off in the release run `release-1.2` (runs/release-1.2.rst). The compact level was signed
 off again with its spare cells in run `compact-spares-signoff`, and the metal-only ECO in run
-`metal-eco-signoff`. The release run of release 1.3 is listed in runs/ once it has ended.
+`metal-eco-signoff`. All five levels are signed off: the release run `release-1.3`
+(runs/release-1.3.rst) built commit cb22cac from a clean checkout with an empty build folder by
+`make signoff handoff handoff-view-check SIGNOFF_FLAGS=--release` in 78 minutes and gave
+`SIGNOFF PASS` at every level (29 checks passed at the frozen level, 30 at each other), each with
+its record check against runs/signoff.csv. The own checks, the hand-off of every level and the 20
+view comparisons passed.
 
 The release notes (doc/release_notes.rst) list what each release contains, how it was checked,
 and what was skipped or is left open.
