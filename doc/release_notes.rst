@@ -58,7 +58,8 @@ Checks
   branches and 30 of 30 and 20 of 20 mutants. Six hand-made mutants of the change were each
   caught (*Jeannette-BIN verification*, section Metal-only ECO level).
 - CI passed 20 of 20 steps in 10.0 minutes (run ci-1.3), from a fresh clone of commit 6794f9e
-  on 7 of the 15 cores while a sign-off used the other 8.
+  on 7 of the 15 cores while a sign-off used the other 8, and in 8.5 minutes from a fresh
+  clone of commit 97d1596 on the same 7 cores with the rest of the machine idle.
 - Release run release-1.3 (runs/release-1.3.rst): commit cb22cac from a clean checkout with an
   empty build folder, ``make signoff handoff handoff-view-check SIGNOFF_FLAGS=--release``, 78
   minutes, exit 0. SIGNOFF PASS at all five levels (29, 30, 30, 30 and 30 checks passed), each

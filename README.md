@@ -137,7 +137,9 @@ patched bench with its `stalls` run. Release 1.3 added eight steps (the frozen f
 three early checks on synthesized netlists, the metal-only ECO's bench and the compact level's
 placement, floorplan check and early checks). CI took 10.0 minutes (602 s, 20 of 20 steps
 passed) in run `ci-1.3`, on a fresh clone of commit 6794f9e restricted to 7 of this machine's
-15 cores while a sign-off used the other 8.
+15 cores while a sign-off used the other 8. On a fresh clone of commit 97d1596, with an empty
+HOME and the same 7 cores and the rest of the machine idle, it took 8.5 minutes (508 s, 20 of 20
+steps passed).
 
 Other targets:
 
