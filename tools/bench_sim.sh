@@ -3,15 +3,16 @@
 set -u
 cd "$(dirname "$0")/.."
 out=${BENCH_OUT:-build/bench_sim}
+design=${BENCH_DESIGN:-design.json}  # or a patched level's, such as build/eco/src/design.json
 mkdir -p "$out"
 
-python3 - "$out" <<'PYTHON'
+python3 - "$out" "$design" <<'PYTHON'
 import json
 import os
 import sys
 
 out = sys.argv[1]
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[2]))
 bench = design["bench"]
 cell_models = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
 files = [cell_models, "models/fakeram_256x64.sv"] + design["files"] + bench["files"]
