@@ -639,13 +639,19 @@ at every split start and ``stage_token`` whenever the stage loads. The pool
 bank 0 write address register loads on every ``clk`` edge, in reset too, from
 the split slot, the sub-bin counts and the last read data of list bank 0. The
 pool bank 1 address register loads on every ``clk`` edge from the pool bank 1
-request address. In silicon these bits hold some value from power-up, which
-carries no information until they are first loaded. In a four-state
-simulation they stay unknown (X) until loaded from known values, for example
-the split slot until the group's first split after power-up. A debugger must
-treat them as unknown until then. The four-state reset check watches only
-control outputs, so these bits cannot make it fail, and the testbench checks
-them only after traffic has loaded them.
+request address, which is the stage's write address while neither the drain
+nor the split engine uses the bank. The sub-bin count in that address is
+selected by the stage's copy of a tile's pool slot, which is also taken for a
+pass-end token and has no reset before the tile first splits. In silicon these
+bits hold some value from power-up, which carries no information until they
+are first loaded. In a four-state simulation they are unknown (X) until loaded
+from known values, for example the split slot until the group's first split
+after power-up. Bits 30:28 are unknown again while pool bank 1 is idle and the
+stage holds a token or append of a tile that has not split since power-up,
+also at rest. Bits 8:6 are unknown while the last read of list bank 0 returned
+a word not written since power-up. A debugger must treat them as unknown then.
+The four-state reset check watches only control outputs, so these bits cannot
+make it fail.
 
 State restoration works out only a small part of the group's untraced state
 from the word. Over 2,000 windows of 9 cycles of the bench's workload run,
@@ -676,7 +682,8 @@ The word follows these rules, which the testbench checks:
 - While bit 0 is set, the flag of the slot in bits 3:1 is clear.
 - At a flush drain whose only cause is a full pool in the selected group,
   that group shows the split engine idle in slot 7 and no slot free. The
-  rule does not hold for a group that did not raise the flush.
+  rule does not hold for a group that did not raise the flush. A four-state simulation can show bits 28 to 30 unknown at rest, as
+  above.
 
 A write to TRACE_SELECT that changes GROUP, ENABLE or SPARE takes effect in
 one step. The register file applies the write on the ``s_axi_aclk`` edge

@@ -578,6 +578,41 @@ inside the design, so it runs outside sign-off and CI. Six mutated patches
 were each caught by the bench in the split, overflow or workload run, as the
 run record lists.
 
+Four-state runs
+---------------
+
+In the simulator's four-state runs (``BENCH_DESIGN=build/eco/src/design.json
+tools/bench_sim.sh``), workload, split and overflow fail with 131, 267 and 552
+errors, and the other runs pass. Every error is on bits 30:28 of the second
+trace word, which are ``u_pool1.address[3:1]`` of the traced group. The same
+three runs pass from three random start states of the design and with every
+register started at zero (run record *Four-state runs of the second trace
+word*).
+
+While neither the drain nor the split engine uses pool bank 1, its address
+register loads the stage's write address, whose sub-bin count is selected by
+``stage_slot``. The stage copies that slot from ``tile_slot`` of its entry's
+tile, for a pass-end token too. ``tile_slot`` has no reset and is written only
+when its tile splits, so for a tile that has not split since power-up the copy
+is unknown. The simulator then reads the sub-bin count as unknown, although at
+rest every count is zero and the bits are zero in silicon.
+
+In the workload run, group 2 loads the last pass's token for tile 0, which
+never split, at edge 13356. Its pool bank 1 address register is unknown from
+edge 14608, after the drain, and the word registered at edge 14885 is the first
+with the group's second word selected. The rest check fails at cycle 14905, and
+the per-cycle check fails whenever the traced group holds such a token outside
+a drain. From the three random start states group 2 shows 0x01FEE008 at rest,
+whatever slot its stage holds.
+
+No register lacks a reset that the interface specification gives it, so we
+keep the RTL. The interface gives the register as undefined until first
+loaded, but its rest rule for bits 28 to 30 holds in silicon only, and traffic
+does not always load the bits from known values. The bench is part of the
+locked patch, so these three four-state runs stay failing. A reset on
+``tile_slot`` makes all ten runs pass in four states, but it would change the
+frozen RTL of every level.
+
 Speed grade 1.2 GHz
 ===================
 
@@ -731,10 +766,9 @@ an island, 0 misses) and the clock check (``clk`` 342.2 ps late-derated, skew 48
 Open items
 ----------
 
-- In the simulator's four-state runs, workload, split and overflow fail on unknown bits of the
-  second trace word. They fail on the sources patched with the trace group alone as well as on
-  this level's, so the stall-accounting change does not cause it. Sign-off's bench runs two-state
-  and passes. The cause has not been found, and the failure is not fixed.
+- The four-state runs of workload, split and overflow fail on bits 30:28 of
+  the second trace word with the same errors as at the ECO level (section ECO
+  level, Four-state runs). The stall-accounting change does not touch them.
 
 What is not checked
 ===================
