@@ -549,9 +549,11 @@ Open items
 ----------
 
 - The resets run from one of the three random start states (the third)
-  fails in the team's simulator, because assertions in the group fire at the
-  first ``clk`` edge, before the synchronous reset has acted. The bench's
-  own checks pass in that run.
+  failed in the team's simulator at release 1.0, because assertions in the
+  group fired at the first ``clk`` edge, before the synchronous reset had
+  acted. In the run *Four-state runs of the second trace word* all thirteen
+  runs of the frozen level passed, that one among them. We did not find what
+  changed, so the item stays.
 
 ECO level
 =========
