@@ -31,7 +31,8 @@ endef
 # unchanged flow leaves a built layout as it is.
 $(eval $(call content_stamp,floorplan,$(FLOW_SDC) $(FLOORPLAN_SCRIPTS)))
 $(eval $(call content_stamp,place,$(PLACE_SCRIPTS)))
-$(eval $(call content_stamp,cts,$(call stage_script,cts) $(HOOK_DIR)/cts_options.tcl $(STAGE_INPUTS_cts)))
+$(eval $(call content_stamp,cts,$(call stage_script,cts) $(HOOK_DIR)/cts_options.tcl $(STAGE_INPUTS_cts),\
+  echo $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(SRAM_CLOCK_LEVELS_UP)))
 $(eval $(call content_stamp,grt,$(call stage_script,grt) $(STAGE_INPUTS_grt)))
 $(eval $(call content_stamp,route,$(call stage_script,route) $(HOOK_DIR)/route_repair.tcl $(STAGE_INPUTS_route)))
 $(eval $(call content_stamp,final,$(call stage_script,final) $(STAGE_INPUTS_final)))
@@ -77,8 +78,8 @@ check-placed:
 
 # HAND-OFF
 # Each level is written from its own layout folder into build/handoff/LEVEL: the frozen design
-# from the main layout, the ECO, the speed grade, the compact derivative and its metal-only ECO
-# from their own. The released levels and the derivative take the same constraints; the speed
+# from the main layout, the ECO, the speed grade, the compact derivative, its metal-only ECO and
+# the low-power level from their own. The released levels and the derivative take the same constraints; the speed
 # grade takes its own functional constraints. The derivative has its own bump map, and keeps only
 # the frozen pin edges and order, since its outline is smaller. The metal-only ECO takes the
 # derivative's bump map, and its pins must equal the derivative's in shape and place, so the
@@ -89,7 +90,8 @@ HANDOFF_LAYOUT_eco = build/eco/layout
 HANDOFF_LAYOUT_1200mhz = build/1200mhz/layout
 HANDOFF_LAYOUT_compact = build/compact/layout
 HANDOFF_LAYOUT_metal_eco = build/metal_eco/layout
-HANDOFF_LEVELS = frozen eco 1200mhz compact metal_eco
+HANDOFF_LAYOUT_lowpower = build/lowpower/layout
+HANDOFF_LEVELS = frozen eco 1200mhz compact metal_eco lowpower
 HANDOFF_LAYOUT = $(HANDOFF_LAYOUT_$(HANDOFF_LEVEL))
 HANDOFF_ROOT = build/handoff
 HANDOFF_OUT = $(HANDOFF_ROOT)/$(HANDOFF_LEVEL)
@@ -226,6 +228,7 @@ handoff-view-check-level:
 	@rm -rf $(VIEW_CHECK_WORK)
 	@mkdir -p $(VIEW_CHECK_WORK)
 	$(call view_check_corner,slow,$(SLOW_LIBS))
+	$(call view_check_corner,typical,$(TYPICAL_LIBS))
 	$(call view_check_corner,fast,$(FAST_LIBS))
 
 .PHONY: floorplan place cts grt route final gds layout-picture compact-picture
@@ -238,6 +241,19 @@ final: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 layout-picture: $(LAYOUT_DIR)/layout.png
 compact-picture: runs/compact_layout.png
+
+# POWER ESTIMATE
+# A database of any stage with the workload's activity for its netlist, timed with placement
+# parasitics at the typical corner: make power-estimate ESTIMATE_DB=... ESTIMATE_ACTIVITY=...
+ESTIMATE_DB ?= $(LAYOUT_DIR)/cts.odb
+ESTIMATE_LOG ?= $(basename $(ESTIMATE_DB)).power.log
+
+.PHONY: power-estimate
+power-estimate:
+	@test -f "$(ESTIMATE_ACTIVITY)" || { echo "power estimate: no activity file '$(ESTIMATE_ACTIVITY)'"; exit 1; }
+	@ESTIMATE_DB=$(ESTIMATE_DB) ESTIMATE_ACTIVITY=$(ESTIMATE_ACTIVITY) $(PNR_RUN) flow/power_estimate.tcl > $(ESTIMATE_LOG) 2>&1 || \
+	  { tail -30 $(ESTIMATE_LOG); exit 1; }
+	@grep -E '^ESTIMATE ' $(ESTIMATE_LOG)
 
 # GLOBAL PLACEMENT AS DEF
 # The floorplan check measures region densities at global placement from this DEF.

@@ -27,7 +27,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # CLOCK GATING
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# A level may set the bank widths that share one gate. Unset, the gate's drive decides them.
+set gating [list -cells ICGx1_ASAP7_75t_R]
+foreach {variable option} {CLOCK_GATE_MIN_BITS -min_bits CLOCK_GATE_MAX_BITS -max_bits} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend gating $option $::env($variable)
+  }
+}
+set_clock_gating {*}$gating
 
 # DESIGN
 read_rtl -top $top {*}$sources
