@@ -28,7 +28,8 @@ foreach inst [$block getInsts] {
 
 # TREE
 set cts_options [list -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) 0] \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr none]
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -apply_ndr none]
 run_hook cts_options
 clock_tree_synthesis {*}$cts_options
 
@@ -81,15 +82,26 @@ dict for {inst original} $sram_clocks {
   if {$best eq ""} {
     error "no leaf buffer of [$original getName] for [$inst getName]"
   }
+  # Where registers sit mostly behind clock gates, the nearest leaf that clocks registers is far
+  # from the SRAM, and the wire to it makes the SRAM the latest sink of the tree. The buffer then
+  # takes the net one level up the tree (SRAM_CLOCK_LEVELS_UP), ahead of the leaf's own delay.
+  set source_net [[$best findITerm A] getNet]
+  for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS_UP)} {incr level} {
+    set driver [$source_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      break
+    }
+    set source_net [[[$driver getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_[incr sram_buffers]]
   $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $source_net
   set net [odb::dbNet_create $block clknet_sram_$sram_buffers]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  puts "SRAM [$inst getName] on [$buffer getName], beside [$best getName] [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  puts "SRAM [$inst getName] on [$buffer getName] from [$source_net getName], beside [$best getName] [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 detailed_placement
 
