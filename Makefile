@@ -84,6 +84,7 @@ signoff: gds check-vt check-floorplan check-clock check-scan check-xreset check-
 	$(MAKE) signoff-grade
 	$(MAKE) signoff-compact
 	$(MAKE) signoff-metal-eco
+	$(MAKE) signoff-lowpower
 
 # ECO LEVEL
 # The late change is a patch applied to a copy of the frozen sources and a layout stage on the
@@ -129,7 +130,8 @@ signoff-eco: eco-checks
 # take the same rules, written once here with the level's make prefix and folder name:
 #   PREFIX-synth, PREFIX-place, PREFIX (to GDS), PREFIX-stage STAGE=x, PREFIX-bench, PREFIX-ci,
 #   PREFIX-checks and signoff-PREFIX.
-# A level sets LEVEL_SOURCE_<level> (the rule that writes its design description),
+# A level sets LEVEL_SOURCE_<level> (the rule that writes its design description, and with it
+# LEVEL_RTL_FILES_<level> where its sources are not the ECO level's),
 # LEVEL_SETTINGS_<level> (its own make settings, its synthesis folder among them) and
 # LEVEL_FLOORPLAN_CHECK_<level> (its floorplan check's own arguments), and may set
 # LEVEL_SDC_<level> (its flow constraints), LEVEL_CI_CHECKS_<level> and LEVEL_FINAL_CHECK_<level>
@@ -137,7 +139,7 @@ signoff-eco: eco-checks
 level_dir = build/$(1)
 level_layout = build/$(1)/layout
 level_config = signoff/$(TOP)_$(1).toml
-level_settings = STAMP_DIR=build/$(1)/stamps CHECKS_DIR=build/$(1)/checks RTL_FILES="$(ECO_RTL_FILES)" \
+level_settings = STAMP_DIR=build/$(1)/stamps CHECKS_DIR=build/$(1)/checks RTL_FILES="$(or $(LEVEL_RTL_FILES_$(1)),$(ECO_RTL_FILES))" \
   LEVEL_CONFIG=flow/config_$(1).mk LAYOUT_DIR=build/$(1)/layout SCAN_NETLIST=build/$(1)/layout/final.v \
   SCAN_CHAIN_FILE=build/$(1)/layout/scan_chains.txt VT_NETLIST=build/$(1)/layout/final.v $(LEVEL_SETTINGS_$(1))
 
@@ -226,6 +228,41 @@ compact-bumps:
 	$(MAKE) floorplan $(call level_settings,compact)
 	{ echo "# Written by 'make compact-bumps' from the bump map of flow/grid.tcl on the compact outline."; \
 	  cat $(COMPACT_DIR)/layout/bumps.toml; } > signoff/$(TOP)_compact.bumps.toml
+
+# LOW-POWER LEVEL
+# The released function with the power recovery's RTL changes, laid out anew in the frozen
+# footprint at 1.0 GHz. Its sources are a copy of the frozen ones with the trace group's patch and
+# the recovery's patch applied in that order. The patch changes RTL alone: the rule fails unless
+# the copy's bench, cases and model are the ECO level's, byte for byte.
+LOWPOWER_DIR = build/lowpower
+LOWPOWER_SRC = $(LOWPOWER_DIR)/src
+LOWPOWER_PATCH = power_recovery/load_enables.patch
+LOWPOWER_DESIGN = $(LOWPOWER_SRC)/design.json
+LEVEL_SOURCE_lowpower = lowpower-src
+LEVEL_RTL_FILES_lowpower = $$(python3 -c "import json; print(' '.join(json.load(open('$(LOWPOWER_DESIGN)'))['files']))")
+# A gate costs about 1.0 uW on every cycle (0.55 uW in the cell, 0.45 uW of leaf net) against 1.65 uW
+# for a register clocked every cycle, so two bits that idle half the time pay for their gate. A
+# bank of up to 64 bits, one record word, shares a gate, and the tree builder buffers behind it.
+LEVEL_SETTINGS_lowpower = SYNTH_DIR=$(LOWPOWER_DIR)/synth DESIGN_NETLIST=$(LOWPOWER_DIR)/synth/$(TOP).synth.v \
+  CLOCK_GATE_MIN_BITS=2 CLOCK_GATE_MAX_BITS=64
+LEVEL_FLOORPLAN_CHECK_lowpower = --frozen $(LAYOUT_DIR)/final.def
+
+.PHONY: lowpower-src
+lowpower-src: eco-src
+	$(call patched_sources,$(LOWPOWER_SRC),$(ECO_PATCH) $(LOWPOWER_PATCH))
+	diff -r $(ECO_SRC)/tb $(LOWPOWER_SRC)/tb
+	diff -r $(ECO_SRC)/tests/cases $(LOWPOWER_SRC)/tests/cases
+	diff -r $(ECO_SRC)/model $(LOWPOWER_SRC)/model
+	diff -r $(ECO_SRC)/models $(LOWPOWER_SRC)/models
+	python3 -c 'import json, sys; \
+	  design = json.load(open(sys.argv[1])); \
+	  design["flow"] = {"config": "flow/config_lowpower.mk", "sdc": ["constraints/$(TOP).func.sdc"]}; \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $(LOWPOWER_DESIGN)
+
+$(eval $(call derivative_level,lowpower,lowpower))
+
+# The two RTL copies run side by side and are compared at the ports, cycle by cycle.
+include tests/port_compare/port_compare.mk
 
 # METAL-ONLY ECO LEVEL
 # The stall-accounting change is made in metal alone on the compact level's routed final database,
