@@ -66,6 +66,10 @@ $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/final.gds flow/picture.py
 runs/compact_layout.png: build/compact/layout/final.gds flow/picture.py
 	PICTURE_GDS=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 PICTURE_ISLANDS='^spare_([0-9]+)_' klayout -zz -r flow/picture.py
 
+# The low-power level's picture. Its GDS is built by make lowpower.
+runs/lowpower_layout.png: build/lowpower/layout/final.gds flow/picture.py
+	PICTURE_GDS=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 klayout -zz -r flow/picture.py
+
 # CHECKS ON ANOTHER LAYOUT
 # The placement stage runs these checks itself. This target runs them on any placed database or
 # DEF and constraint file, such as a damaged copy.
@@ -231,7 +235,7 @@ handoff-view-check-level:
 	$(call view_check_corner,typical,$(TYPICAL_LIBS))
 	$(call view_check_corner,fast,$(FAST_LIBS))
 
-.PHONY: floorplan place cts grt route final gds layout-picture compact-picture
+.PHONY: floorplan place cts grt route final gds layout-picture compact-picture lowpower-picture
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/place.odb
 cts: $(LAYOUT_DIR)/cts.odb
@@ -241,6 +245,7 @@ final: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 layout-picture: $(LAYOUT_DIR)/layout.png
 compact-picture: runs/compact_layout.png
+lowpower-picture: runs/lowpower_layout.png
 
 # POWER ESTIMATE
 # A database of any stage with the workload's activity for its netlist, timed with placement
