@@ -245,7 +245,7 @@ LEVEL_RTL_FILES_lowpower = $$(python3 -c "import json; print(' '.join(json.load(
 # bank of up to 64 bits, one record word, shares a gate, and the tree builder buffers behind it.
 LEVEL_SETTINGS_lowpower = SYNTH_DIR=$(LOWPOWER_DIR)/synth DESIGN_NETLIST=$(LOWPOWER_DIR)/synth/$(TOP).synth.v \
   CLOCK_GATE_MIN_BITS=2 CLOCK_GATE_MAX_BITS=64
-LEVEL_FLOORPLAN_CHECK_lowpower = --frozen $(LAYOUT_DIR)/final.def
+LEVEL_FLOORPLAN_CHECK_lowpower = --frozen $(LAYOUT_DIR)/final.def --utilization-target 0.530
 
 .PHONY: lowpower-src
 lowpower-src: eco-src
@@ -260,6 +260,18 @@ lowpower-src: eco-src
 	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $(LOWPOWER_DESIGN)
 
 $(eval $(call derivative_level,lowpower,lowpower))
+
+# Each clock gate's enable slack at SS on the routed database, against the gate's own clock.
+.PHONY: lowpower-gates
+lowpower-gates:
+	GATE_DB=$(LOWPOWER_DIR)/layout/route.odb $(PNR) -exit flow/gate_enables.tcl > $(LOWPOWER_DIR)/layout/gate_enables.log 2>&1
+	grep -E '^GATE' $(LOWPOWER_DIR)/layout/gate_enables.log
+
+# The logic power by part and by unit, from a level's sign-off run: make power-breakdown-eco
+.PHONY: power-breakdown-eco power-breakdown-lowpower
+power-breakdown-eco power-breakdown-lowpower: power-breakdown-%:
+	python3 scripts/power_breakdown.py build/signoff/$(TOP)_$*/report.json build/signoff/$(TOP)_$*/power/instances.tsv \
+	  build/signoff/$(TOP)_$*/layout/final.v --json build/signoff/$(TOP)_$*/power/breakdown.json
 
 # The two RTL copies run side by side and are compared at the ports, cycle by cycle.
 include tests/port_compare/port_compare.mk
@@ -337,7 +349,7 @@ compact-early: compact-place
 	signoff run $(call level_config,compact) --early $(COMPACT_DIR)/layout/place.def --out build/signoff/compact-early
 
 # The levels that CI does not place are held to their constraints on their synthesized netlists.
-.PHONY: eco-early grade-early metal-eco-early
+.PHONY: eco-early grade-early metal-eco-early lowpower-early
 eco-early: eco-synth
 	signoff run $(ECO_CONFIG) --early $(ECO_DIR)/synth/$(TOP).synth.v --out build/signoff/eco-early
 
@@ -346,3 +358,6 @@ grade-early: grade-synth
 
 metal-eco-early: metal-eco-synth
 	signoff run $(METAL_ECO_CONFIG) --early $(METAL_ECO_DIR)/synth/$(TOP).synth.v --out build/signoff/metal-eco-early
+
+lowpower-early: lowpower-synth
+	signoff run $(call level_config,lowpower) --early $(LOWPOWER_DIR)/synth/$(TOP).synth.v --out build/signoff/lowpower-early

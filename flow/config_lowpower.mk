@@ -2,6 +2,12 @@
 # Settings of the low-power level that differ from the released flow (flow/config.mk). The outline,
 # macros, pins and grid are the released ones, so that the level keeps the frozen footprint.
 
+# UTILIZATION
+# The die is the frozen one. The level's synthesis has fewer cells than the released one (its
+# load enables replace multiplexers), so it fills 53.0% of the frozen core at the floorplan. The
+# floorplan stage prints the derivation.
+export CORE_UTILIZATION = 0.530
+
 # FOOTPRINT
 # The floorplan stage puts every signal pin where the frozen final layout has it.
 export FOOTPRINT_DEF = build/layout/final.def

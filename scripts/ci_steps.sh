@@ -36,7 +36,7 @@ export SYNTH_THREADS=4 THREADS=4 EQUIV_THREADS=4
 # FROZEN LEVEL
 step signoff make ci-signoff &
 
-# RELEASED FUNCTION AND ITS METAL-ONLY ECO
+# RELEASED FUNCTION, ITS METAL-ONLY ECO AND THE LOW-POWER LEVEL
 (
   renice -n 10 -p $BASHPID > /dev/null
   step eco-signoff make -o eco-src eco-ci &
@@ -50,6 +50,12 @@ step signoff make ci-signoff &
     step metal-eco-early make -o metal-eco-src metal-eco-early
   ) &
   step eco-early make -o eco-src eco-early &
+  (
+    step lowpower-sources make -o eco-src lowpower-src
+    step lowpower-signoff make -o eco-src -o lowpower-src lowpower-ci
+    step lowpower-early make -o eco-src -o lowpower-src lowpower-early
+    step lowpower-compare make -o eco-src -o lowpower-src lowpower-compare lowpower-compare-negative
+  ) &
   wait
 ) &
 
@@ -82,7 +88,7 @@ passed=0
 failed=0
 failures=""
 for name in cases eco-sources signoff eco-signoff eco-early grade-signoff grade-early compact-signoff \
-  metal-eco-signoff metal-eco-early \
+  metal-eco-signoff metal-eco-early lowpower-sources lowpower-signoff lowpower-early lowpower-compare \
   synth place floorplan-check threshold-voltage final equiv early compact-place compact-floorplan-check compact-early; do
   if [ "$(cat build/ci/$name.status 2>/dev/null)" = passed ]; then
     passed=$((passed + 1))
