@@ -59,6 +59,22 @@ jeannette_bin_eco,setup_slack_ns,0.08663
 jeannette_bin_eco,synth_cells,38009
 jeannette_bin_eco,timed_endpoints,60341
 jeannette_bin_eco,wire_length_um,353682
+jeannette_bin_lowpower,bench_cycles,14606
+jeannette_bin_lowpower,bench_sustained_rate,0.768
+jeannette_bin_lowpower,cell_area_um2,8032.25
+jeannette_bin_lowpower,core_area_um2,34072.1
+jeannette_bin_lowpower,die_area_um2,34890.6
+jeannette_bin_lowpower,excepted_endpoints,1866
+jeannette_bin_lowpower,exceptions,10
+jeannette_bin_lowpower,hold_slack_ns,0.008738
+jeannette_bin_lowpower,logic_power_mw,6.13504
+jeannette_bin_lowpower,max_delays_ns,13
+jeannette_bin_lowpower,period_ns,1
+jeannette_bin_lowpower,power_mw,54.4691
+jeannette_bin_lowpower,setup_slack_ns,0.027842
+jeannette_bin_lowpower,synth_cells,35322
+jeannette_bin_lowpower,timed_endpoints,58917
+jeannette_bin_lowpower,wire_length_um,354703
 jeannette_bin_metal_eco,bench_cycles,14606
 jeannette_bin_metal_eco,bench_sustained_rate,0.768
 jeannette_bin_metal_eco,cell_area_um2,8345.15
