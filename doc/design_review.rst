@@ -795,6 +795,81 @@ sign-off run, not before its layout, so its fixes are to the documents.
        until E5 + 1 after a core reset.
      - test=stalls (core reset case, the first STATUS read after it)
 
+Review of the power recovery
+============================
+
+Rows 77 to 81 carry findings 26 to 30 of the plan's review of the power
+recovery. The review had only the requirements, the plan, the released
+specification, RTL, synthesis and tree scripts, and the released limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 77
+     - Plan finding 26. The SRAM wrapper's write enable register also drives
+       its write-pending output, which the group ORs into the busy term that
+       holds back the pass end. Held after a write at edge 7, it keeps the
+       term high, the pass never ends, the drain never starts and
+       ``prim_ready`` stays low.
+     - serious
+     - Only the SRAM address (list banks) and write data hold while the
+       chip enable is low. Chip enable and write enable load on every cycle.
+     - level bench (workload, split, overflow), make lowpower-compare
+       (14 runs)
+   * - 78
+     - Plan finding 27. With TRACE_SELECT.SPARE set, ``trace_data[31:28]``
+       shows the pool bank's address register. Held, it keeps the drain's
+       last read address, bit 28 reads 1 at rest and the bench's rest check
+       fails.
+     - serious
+     - No register that either trace word shows gets an enable or a held
+       value, nor do the registers that feed the pool address in idle
+       cycles. The specification's section Power recovery, Load enables,
+       names them. The pool banks' wrapper keeps its address loading on
+       every cycle.
+     - level bench, make lowpower-compare (``trace_data`` in every cycle);
+       three mutated patches that change only ``trace_data`` were caught by
+       the comparison alone
+   * - 79
+     - Plan finding 28. Every run gives 48.3 mW in the SRAMs, not 48.0 mW, so
+       the logic takes about 15.8 mW and 14.5 mW asks for only 8.3%.
+     - serious
+     - The target is 10% below the measured figure: 15.78 mW at the ECO
+       level gives 14.20 mW, the locked 14.2 mW.
+     - run power-breakdown, run lowpower-signoff (goals, 6.14 mW)
+   * - 80
+     - Plan finding 29. The drain's record register drives ``list_data``.
+       Held, it keeps the last beat instead of reloading while ``list_valid``
+       is low, so a comparison in every cycle fails after every drain, and a
+       mask wide enough to hide it could hide the trace word too.
+     - moderate
+     - The drain's output register stays as released. The comparison is per
+       port: every output in every cycle, ``s_axi_rdata`` and
+       ``s_axi_rresp`` while ``s_axi_rvalid`` is high. Mutants that only put
+       back an every-cycle load are equivalent at the ports: the split
+       engine's pool write data, the list request registers and the SRAM
+       read output register survive, and are listed in the verification
+       notes.
+     - make lowpower-compare-negative (a held ``list_data`` fails workload
+       and backpressure)
+   * - 81
+     - Plan finding 30. A gate beside its registers gates only the leaf net.
+       Moved up the tree, it is clocked earlier than its registers and its
+       enable must meet that edge, and two enables cross the die.
+     - moderate
+     - Each gate drives one bank of up to 64 bits with its own subtree
+       behind it, so the gate stands at the bank's branch point and every
+       buffer below it stops with it. Every enable is timed against the
+       gate's own clock pin, 22 to 88 ps ahead of its first register.
+     - make lowpower-gates: 596 gates, worst enable slack +236.6 ps at SS
+       (run lowpower-signoff); make lowpower-checks (clock check)
+
 Credit rule of finding 18
 =========================
 

@@ -1991,3 +1991,193 @@ the D input of ``status[4]``. No other wire moved, so insertion and hold at FF s
 0.1 ps of the base. The derivation above gave 12 nets for two islands. The thirteenth is the
 TIEHI net of island 04, which gains the AOI22's second clear input. The enable term is now the
 worst setup path of the level, with +40.4 ps.
+
+Power recovery
+==============
+
+The block goes into phone parts where its power matters more than its area. The low-power
+level, ``jeannette_bin_lowpower``, is the released function at 1.0 GHz with less power in its
+standard-cell logic, laid out anew in the frozen footprint. The released levels stay as they
+are.
+
+What changes and what does not
+------------------------------
+
+- Function: the ECO level's, from a copy of the frozen sources with the trace group's patch and
+  then the recovery's own patch, which changes RTL only. The level's testbench, cases and model
+  are the ECO level's, byte for byte, and ``make lowpower-src`` fails if they differ. No port
+  changes its value in any cycle and no latency changes, though a data register may hold its
+  value in a cycle where its stage carries nothing.
+- Clocks, port budgets, uncertainty, OCV, insertion and skew limits, IR drop, layers, the
+  sustained rate and the append latency are release 1.0's.
+- Footprint: as the speed grade, the frozen die, pins, pin order, SRAM placement and
+  orientation, bump map and power grid. Sign-off's frozen check keeps pins, pin order and
+  outline of the frozen final layout, the floorplan check holds the SRAMs to it, and the
+  hand-off compares the pins with the frozen level's.
+- Implementation: synthesis with the level's gate bank widths, and the flow settings of
+  ``flow/config_lowpower.mk`` in ``build/lowpower``. The released levels' settings keep their
+  values.
+
+Breakdown and target
+--------------------
+
+The ECO level takes 64.11 mW on the workload, of which the 16 SRAMs take 48.33 mW, so its
+logic takes 15.78 mW (run power-breakdown, from the release run release-1.3). The logic power
+target is 10% below that, 14.20 mW, which is the 14.2 mW of the level's limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the ECO level's logic
+     - mW
+   * - registers on the free-running clock (6,308)
+     - 7.55
+   * - registers behind clock gates (7,465)
+     - 0.54
+   * - clock tree buffers
+     - 6.39
+   * - clock gates (1,359)
+     - 0.75
+   * - combinational logic
+     - 0.54
+
+Registers clocked on every cycle and the tree that clocks them are 14 mW of the 15.78. The
+breakdown therefore ranks the measures as follows:
+
+1. Gating coverage. Data registers that load on every cycle get a load enable from their valid
+   bit, and registers whose enable sits under a synchronous clear get the clear inside the
+   enable, so that synthesis gates them. A register that moves behind a gate also takes its
+   clock pin off the tree's leaf nets.
+2. Gate bank width. A gate costs about 1.0 uW on every cycle, 0.55 uW in the cell and 0.45 uW
+   of leaf net, against 1.65 uW for a register clocked on every cycle. Two bits that idle half
+   the time pay for a gate, so the minimum bank is 2 bits. The released synthesis lets the
+   gate's drive set the bank, at most 6 bits, which gave 1,359 gates. Banks of up to 64 bits,
+   one record word, share a gate, and the tree builder buffers behind it.
+3. Data toggling. The SRAM address and write data hold while the chip enable is low, and the
+   window slots' bus to each group loads only with a slot or a pass end for that group.
+4. Clock network. The tree's trunk takes 0.72 mW. A designed trunk from the southwest pin could
+   save part of that at most, so it is judged after the gating, on the tree that is left.
+
+Not taken: gating the SRAM clocks. The SRAM's Liberty view charges a full access on every clock
+edge whatever the chip enable, so a saving could not be judged on this kit, and the limits'
+0.2 mW for each SRAM still takes it at 3 mW for the IR check. No measure lowers the workload's
+activity, length or clock.
+
+Load enables
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 30 24
+
+   * - registers
+     - bits
+     - load enable
+     - enable source
+   * - list banks' SRAM address
+     - 8 x 8
+     - the bank's request valid
+     - group arbitration, 3 to 4 levels; the drain's read valid comes from the east edge
+   * - every bank's SRAM write data
+     - 64 x 16
+     - request valid and write
+     - list banks 2 levels, pool banks the stage's write valid, 8 to 10 levels, local
+   * - every bank's read output register
+     - 64 x 16
+     - read data due, a register beside the macro (list banks after any access, pool banks after
+       reads)
+     - 0 levels
+   * - per-tile counts
+     - 5 x 32 x 4
+     - clear, or an update of that tile
+     - 4 to 5 levels, local; the clear from the drain
+   * - sub-bin counts
+     - 20 x 8 x 4
+     - clear, the end of the slot's split or a stage write into the slot
+     - 8 to 10 levels, local
+   * - list request bank, address and record
+     - 73 x 4
+     - update valid
+     - about 3 levels, local
+   * - group's drain info and answer registers
+     - 38 x 4
+     - the drain's info valid and its own
+     - registers, the drain's from the east edge
+   * - split engine's pool write data, sub-bin count, entry and phase
+     - 89 x 4
+     - record valid (with the clear for the counts)
+     - about 3 levels, local
+   * - broadcast tile, one-hot and record
+     - 101 x 4
+     - the group's slot valid or a pass end
+     - stepper registers at the west edge, up to 200 um to group 3
+   * - stepper's slot tile, one-hot and clip
+     - 57 x 4
+     - issue, with the token beat or the group's tile valid
+     - the window decision, about 8 levels
+   * - stepper's beat index and flags
+     - 32
+     - issue
+     - the same
+   * - event counters
+     - 32 x 8
+     - clear or a non-zero increment
+     - event registers and 3-bit sums, 3 to 4 levels
+   * - drain's info stage, answer and read tag registers
+     - 122
+     - the stage's own valid
+     - 2 to 8 levels, then registers
+
+The clears of the gated counts take the core reset without its test-mode bypass, which is
+untimed and would keep synthesis from gating them. In functional mode the two are one signal,
+and in test mode those counts clear one edge later, inside the reset.
+
+Left loading on every cycle:
+
+- Every register that either trace word shows: the pool banks' address, the chip and write
+  enables of every bank (the write enable also drives the write-pending term that ends a pass),
+  the split engine's pool write addresses, read indices and active flag, the stage mode, slot
+  flags and tile modes, the hold queue's entry valid, write pointer and free count, the group's
+  first-word registers and ``trace_data`` itself.
+- The registers that feed the traced pool address in idle cycles: the stage slot, record and
+  token, and the drain's read address, pool and bank.
+- The drain's output register, which drives ``list_data``.
+- The 2-bit tile modes (traced), the returning and read-track flags and other small control.
+
+Clock tree and gates
+--------------------
+
+Each gate drives one bank of up to 64 bits, and the tree builder gives the bank its own subtree
+behind the gate, so every buffer below the gate stops with it. The tree reaches each gate's
+clock pin 22 to 88 ps ahead of its first register (49 ps for the median gate, run
+lowpower-signoff), so a gate's enable is timed against that earlier edge. The enables that cross the die (the broadcast banks' slot valid from the stepper, the
+drain's info and read valid into the groups) come from registers and have one or two gates of
+logic before the gate.
+
+With most registers behind gates, the leaves that clock registers directly are few, and the
+nearest one to an SRAM lies 15 to 45 um away. The SRAM's buffer hung on that leaf's net made
+the SRAMs the tree's latest sinks, up to 365 ps at the tree stage. Each SRAM buffer now takes the
+net one level above that leaf, which brings the SRAMs 20 to 60 ps ahead of the registers, within
+the 80 ps skew limit. A larger leaf cluster (32 sinks within 60 um, against 24 within 40 um) and
+smaller banks (16 and 24 bits) were judged at the tree stage and are not taken (run
+lowpower-closure).
+
+Timing budgets
+--------------
+
+- A load enable or a gate adds at most two gates of logic to an enable path. The late enables
+  (the per-tile count update and the stepper's window decision) were restructured so that the
+  enable comes from the one-hot update, not from the append decision.
+- The gates' enables are budgeted against the gate's own clock arrival. At sign-off every
+  enable has at least 236 ps of setup slack at SS (run lowpower-signoff).
+- Insertion stays at 350 ps late-derated, skew at 80 ps.
+
+Test
+----
+
+Every new gate has its test enable on ``scan_en``, so scan shift clocks every register. The
+level's own checks run scan shift through every chain, the four-state reset check, insertion
+and skew, the SLVT share, the append latency and the floorplan check. Because a held data
+register differs from the ECO level's in cycles that carry nothing, the two RTL copies are
+compared at their ports, cycle by cycle, in one simulation (``make lowpower-compare``,
+section Power recovery of the verification notes).

@@ -772,6 +772,76 @@ Open items
   the second trace word with the same errors as at the ECO level (section ECO
   level, Four-state runs). The stall-accounting change does not touch them.
 
+Low-power level
+===============
+
+The low-power level runs the ECO level's bench, cases and model unchanged on its own patched
+copy (``make lowpower-src``, ``build/lowpower/src``), and ``make lowpower-src`` fails if they
+differ from the ECO level's. All ten bench runs pass in sign-off at the level (``make
+lowpower-bench``, also in CI), with the same sustained rate of 0.768.
+
+Port comparison
+---------------
+
+The patch lets data registers hold their value in cycles that carry nothing, so the bench's
+checks alone could miss a held value that leaks to a port. ``make lowpower-compare`` builds both
+RTL copies into one simulation, each with its modules renamed, behind a wrapper named
+``jeannette_bin`` that drives the ports from the ECO copy. It compares every output 1 ps after
+every ``clk`` edge and after any change of either copy's outputs, ``trace_data`` and
+``scan_out`` in every cycle, and ``s_axi_rdata`` and ``s_axi_rresp`` only while
+``s_axi_rvalid`` is high, as the interface leaves them free otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - driven by
+     - ``clk`` cycles compared
+   * - the bench's ten runs
+     - the locked bench through the wrapper
+     - 2,233 to 19,758 each, 94,258 in all
+   * - four random runs
+     - own traffic: primitives around a moving hot spot, ``list_ready`` phases from 0% to 100%,
+       FLUSH answers, register writes (ENABLE, FLUSH, TRACE_SELECT with SPARE, COUNTER_CLEAR,
+       unmapped addresses), reads with ``rready`` delays, and core, AXI and joint resets off the
+       clock edge, a fifth of them in ``test_mode``
+     - 102,735 to 107,797 each
+
+The random runs start from all zeros (seeds 1 and 2) and all ones (seeds 3 and 4). Each fails
+unless it saw primitives, beats, a flush, a split, trace activity, reads and each kind of reset.
+All fourteen runs pass. ``make lowpower-compare-negative`` runs workload and backpressure on a
+copy whose drain output register holds ``list_data`` while ``list_valid`` is low, and passes only
+if the comparison fails while the bench passes. It does, at ``clk`` cycles 625 and 535.
+
+Mutants
+-------
+
+Ten mutated copies of the patch were run through the comparison by hand. These seven were
+caught:
+
+- the stepper's slot load without the token term, the broadcast bank without the pass-end term,
+  and the list banks' read output loading after reads only (each changes only ``trace_data``, and
+  the bench passes on it);
+- the counters' load without the clear, the sub-bin counts without the stage write, the drain's
+  answer registers one stage early, and the split engine's entry state without its record valid.
+
+Three survive, because they only put back an every-cycle load and are equivalent at the ports:
+the split engine's pool write data, the group's list request bank, address and record, and the
+SRAM read output register. The mutated copies are not committed. Sign-off's own mutants at the
+level caught 30 of 30 and 20 of 20 (run lowpower-signoff).
+
+Limits of the comparison
+------------------------
+
+- Both copies start from the same state, all zeros or all ones. The simulator seeds a random
+  start by instance path, so the two copies cannot share one.
+- ``scan_en`` stays low, so no shift is compared. Scan shift through every chain runs on the
+  level's final netlist (``make lowpower-checks``).
+- The negative rule finds the drain's line by its text and fails if that line changes.
+- The four-state workload, split and overflow runs fail at this level as at the ECO level, on
+  bits 30:28 of the second trace word (section ECO level, Four-state runs). They were not run
+  on this level's copy.
+
 What is not checked
 ===================
 
