@@ -54,7 +54,7 @@ step signoff make ci-signoff &
     step lowpower-sources make -o eco-src lowpower-src
     step lowpower-signoff make -o eco-src -o lowpower-src lowpower-ci
     step lowpower-early make -o eco-src -o lowpower-src lowpower-early
-    step lowpower-compare make -o eco-src -o lowpower-src lowpower-compare lowpower-compare-negative
+    step lowpower-compare make -o eco-src -o lowpower-src lowpower-compare lowpower-compare-negative lowpower-compare-mutants
   ) &
   wait
 ) &

@@ -38,8 +38,27 @@ $(PORT_COMPARE_DIR)/held_list_data.sv: $(PORT_COMPARE_DIR)/lowpower.sv
 	sed 's/if (list_ready || !list_valid) begin/if (output_nonempty \&\& (list_ready || !list_valid)) begin/' $< > $@
 	test "$$(diff $< $@ | grep -c '^>')" = 1
 
+# MUTANTS
+# Faults that the locked bench misses at this level, each in a copy of its own. A copy must differ
+# from lowpower.sv in exactly the lines of its fault, so that a sed that no longer matches fails
+# here rather than leaving an unmutated copy.
+PORT_COMPARE_MUTANTS = flush_counter_reset $(foreach slot,0 1 2 3 4 5 6 7,subbin_slot$(slot))
+
+# A core reset clears FLUSH_REQUESTS only when a flush request or a clear comes with it.
+$(PORT_COMPARE_DIR)/flush_counter_reset.sv: $(PORT_COMPARE_DIR)/lowpower.sv
+	sed "s/if (reset || clear || increment\[i\] != 3'd0) begin/if ((i == COUNTER_FLUSH_REQUESTS ? !reset : reset) || clear || increment[i] != 3'd0) begin/" $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" = 1
+	mv $@.tmp $@
+
+# In group 0 the clear, the split end and the stage write of pool slot N all load slot N xor 4.
+$(PORT_COMPARE_DIR)/subbin_slot%.sv: $(PORT_COMPARE_DIR)/lowpower.sv
+	sed 's/subbin_count\[s\]\[5\*q +: 5\] <=/subbin_count[GROUP == 0 \&\& s == $* ? s ^ 4 : s][5*q +: 5] <=/' $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" = 3
+	mv $@.tmp $@
+
 # BUILDS
-.PRECIOUS: $(PORT_COMPARE_DIR)/%/bench/Vjeannette_bin_tb $(PORT_COMPARE_DIR)/%/random/Vport_compare_random
+.PRECIOUS: $(PORT_COMPARE_DIR)/%/bench/Vjeannette_bin_tb $(PORT_COMPARE_DIR)/%/random/Vport_compare_random \
+  $(PORT_COMPARE_DIR)/subbin_slot%.sv
 
 $(PORT_COMPARE_DIR)/%/bench/Vjeannette_bin_tb: $(PORT_COMPARE_DIR)/eco.sv $(PORT_COMPARE_DIR)/%.sv $(PORT_COMPARE_WRAPPER)
 	rm -rf $(@D)
@@ -103,3 +122,26 @@ lowpower-compare-negative: $(PORT_COMPARE_DIR)/held_list_data/bench/Vjeannette_b
 	  grep -m 1 '^PORT COMPARE MISMATCH list_data' $$log || exit 1; \
 	  case "$$verdict" in "BENCH PASS, PORT COMPARE FAIL"*) ;; *) exit 1 ;; esac; \
 	done
+
+# A mutant is caught by the first random run in which the comparison finds a mismatch. A crash or
+# a time-out does not count.
+$(PORT_COMPARE_DIR)/%/caught: $(PORT_COMPARE_DIR)/%/random/Vport_compare_random
+	@rm -f $@
+	@for run in $(PORT_COMPARE_RANDOM_RUNS); do \
+	  seed=$${run%%-*}; \
+	  start=$$(test $${run#*-} = ones && echo 1 || echo 0); \
+	  log=$(@D)/random-$$run.log; \
+	  timeout 300 $< +verilator+seed+$$seed +verilator+rand+reset+$$start +seed=$$seed \
+	    +cycles=$(PORT_COMPARE_RANDOM_CYCLES) > $$log 2>&1; \
+	  mismatch="$$(grep -m 1 '^PORT COMPARE MISMATCH' $$log)"; \
+	  if test -n "$$mismatch" && grep -q '^PORT COMPARE FAIL' $$log; then \
+	    echo "$*: caught in random run $$run, $${mismatch#PORT COMPARE MISMATCH }" | tee $@; \
+	    exit 0; \
+	  fi; \
+	  echo "$*: no mismatch in random run $$run"; \
+	done; \
+	exit 1
+
+.PHONY: lowpower-compare-mutants
+lowpower-compare-mutants: $(foreach mutant,$(PORT_COMPARE_MUTANTS),$(PORT_COMPARE_DIR)/$(mutant)/caught)
+	@cat $^

@@ -96,6 +96,22 @@ module port_compare_random;
   longint primitive_index = 0;
   bit     primitive_fire = 1'b0;
 
+  // A sweep sends small primitives to a block of tiles in turn, each inside one tile, so that six
+  // to ten tiles of every group split in one pass and take pool slots 4 to 7, or find none free.
+  // The sweep's last primitive ends the pass.
+  localparam int SWEEP_HEIGHT = 4;      // tiles, two rows of each group
+
+  int     sweep_left = 0;               // primitives still to send
+  int     sweep_step = 0;
+  int     sweep_x = 0;                  // first tile column
+  int     sweep_y = 0;                  // first tile row
+  int     sweep_width = 8;              // tiles
+  int     sweeps = 0;
+
+  function automatic int clamp(int value, int low, int high);
+    return value < low ? low : value > high ? high : value;
+  endfunction
+
   function automatic logic [15:0] coordinate(int pixels);
     if (pixels < -2048)
       pixels = -2048;
@@ -111,11 +127,23 @@ module port_compare_random;
     int size;
     int base_x;
     int base_y;
+    int tile_x;
+    int tile_y;
     logic [7:0] flags;
     logic [127:0] word;
 
     kind = pick(0, 99);
-    if (kind < 65) begin
+    if (sweep_left > 0) begin
+      tile_x = sweep_x + sweep_step % sweep_width;
+      tile_y = sweep_y + sweep_step / sweep_width % SWEEP_HEIGHT;
+      sweep_step++;
+      base_x = 32 * tile_x + pick(2, 29);
+      base_y = 32 * tile_y + pick(2, 29);
+      for (int vertex = 0; vertex < 3; vertex++) begin
+        x[vertex] = clamp(base_x + pick(-6, 6), 32 * tile_x, 32 * tile_x + 31);
+        y[vertex] = clamp(base_y + pick(-6, 6), 32 * tile_y, 32 * tile_y + 31);
+      end
+    end else if (kind < 65) begin
       base_x = hot_x + pick(-48, 48);
       base_y = hot_y + pick(-48, 48);
       size = chance(80) ? 12 : 48;
@@ -157,9 +185,15 @@ module port_compare_random;
     end
 
     flags = 8'($urandom);
-    flags[7] = $urandom_range(pass_length - 1) == 0;
-    if (flags[7])
-      pass_length = chance(20) ? pick(1, 8) : pick(40, 900);
+    if (sweep_left > 0) begin
+      sweep_left--;
+      flags[7] = sweep_left == 0;
+      sweeps += int'(flags[7]);
+    end else begin
+      flags[7] = $urandom_range(pass_length - 1) == 0;
+      if (flags[7])
+        pass_length = chance(20) ? pick(1, 8) : pick(40, 900);
+    end
 
     word = '0;
     word[15:0] = coordinate(x[0]);
@@ -192,6 +226,13 @@ module port_compare_random;
     forever begin
       repeat (pick(100, 3000)) @(negedge clk);
       offer_percent = chance(60) ? 100 : pick(0, 95);
+      if (sweep_left == 0 && chance(15)) begin
+        sweep_width = 2 * pick(3, 5);
+        sweep_x = pick(0, 16 - sweep_width);
+        sweep_y = pick(0, 8 - SWEEP_HEIGHT);
+        sweep_step = 0;
+        sweep_left = pick(18, 40) * sweep_width * SWEEP_HEIGHT;
+      end
       hot_x = chance(25) ? pick(0, 511) : hot_x + pick(-40, 40);
       hot_y = chance(25) ? pick(0, 255) : hot_y + pick(-40, 40);
       hot_x = hot_x < 0 ? 0 : hot_x > 511 ? 511 : hot_x;
@@ -525,14 +566,15 @@ module port_compare_random;
              accepted, beats);
     $display("random traffic: %0d flush requests, %0d FLUSH writes, %0d ENABLE clears, %0d TRACE_SELECT writes, %0d counter clears, %0d other writes",
              flush_requests, flush_writes, enable_clears, trace_writes, clear_writes, other_writes);
-    $display("random traffic: %0d writes and %0d reads completed, SPLITS read up to %0d, trace_data non-zero in %0d cycles",
-             writes_done, reads_done, splits_read, trace_cycles);
+    $display("random traffic: %0d writes and %0d reads completed, SPLITS read up to %0d, %0d sweeps, trace_data non-zero in %0d cycles",
+             writes_done, reads_done, splits_read, sweeps, trace_cycles);
     $display("random traffic: %0d core resets, %0d AXI resets, %0d of both, %0d of them in test_mode", core_resets,
              axi_resets, both_resets, test_mode_resets);
 
     // A run that reached too little of the design proves nothing, so it fails.
-    if (accepted < run_cycles / 25 || beats < run_cycles / 5 || flush_requests == 0 || splits_read == 0 || trace_cycles == 0
-        || reads_done == 0 || core_resets == 0 || axi_resets == 0 || both_resets == 0 || test_mode_resets == 0)
+    if (accepted < run_cycles / 25 || beats < run_cycles / 5 || flush_requests == 0 || splits_read == 0 || sweeps == 0
+        || trace_cycles == 0 || reads_done == 0 || core_resets == 0 || axi_resets == 0 || both_resets == 0
+        || test_mode_resets == 0)
       $display("RANDOM TRAFFIC FAIL: too little activity");
     else
       $display("RANDOM TRAFFIC PASS");
