@@ -119,11 +119,13 @@ Hand-off
 ``make handoff`` writes the views of each level from its own routed database:
 ``build/handoff/frozen/`` from the signed-off layout, ``build/handoff/eco/``
 from the ECO's, ``build/handoff/1200mhz/`` from the speed grade's,
-``build/handoff/compact/`` from the compact derivative's and
-``build/handoff/metal_eco/`` from the metal-only ECO's. ``make
-handoff-frozen``, ``handoff-eco``, ``handoff-1200mhz``, ``handoff-compact``
-and ``handoff-metal_eco`` build one level each, and ``make
-handoff-view-check`` compares each level's timing views with its block. Every
+``build/handoff/compact/`` from the compact derivative's,
+``build/handoff/metal_eco/`` from the metal-only ECO's and
+``build/handoff/lowpower/`` from the low-power level's. ``make
+handoff-frozen``, ``handoff-eco``, ``handoff-1200mhz``, ``handoff-compact``,
+``handoff-metal_eco`` and ``handoff-lowpower`` build one level each, and ``make
+handoff-view-check`` compares each level's timing views with its block at the
+slow, typical and fast corners. Every
 level carries the same file names, and the two levels with spare cells add
 the spare-cell list.
 
@@ -200,7 +202,7 @@ Timing views
 
 The views' arcs count from the ``clk`` pin and include the block's insertion
 delay. We timed every port of the views against the block's own layout at the
-slow and fast corners. The figures are in the run record *Hand-off views*. The
+slow and fast corners, and from release 1.4 at the typical corner too. The figures are in the run record *Hand-off views*. The
 following points matter at the chip level:
 
 - The setup and hold arcs of the inputs carry the block's 5% OCV derates. The
@@ -494,3 +496,151 @@ The table is written by ``make spare-table`` from the metal-only ECO's final
 layout.
 
 .. include:: spare_cells.rst
+
+Low-power level
+===============
+
+The low-power level ``jeannette_bin_lowpower`` is the released function (the
+ECO level's, with the second trace word) at 1.0 GHz with less power in its
+logic: 6.14 mW on the workload against the ECO level's 15.78 mW, and 54.47 mW
+in all (run lowpower-signoff). Most of its data registers sit behind clock
+gates. It keeps the frozen level's die, pin positions, pin order, SRAM placement
+and bump map, so the chip can take it in place of the released block, and the
+hand-off compares its LEF size and pins with the frozen level's.
+
+For the chip, nothing at the ports changes. Every output has the ECO level's
+value in every cycle, ``s_axi_rdata`` and ``s_axi_rresp`` while
+``s_axi_rvalid`` is high, and both trace words read as released. The clocks,
+port budgets and constraints are the released ones. The timing views, netlist
+and SPEF in ``build/handoff/lowpower/`` are the level's own. Its ``clk``
+insertion is 329.5 ps (346.0 ps late-derated), within 0.5 ps of the ECO
+level's. Its SRAMs are clocked at 271 to 291 ps and its registers at 283 to
+329 ps (median 306 ps), without derates at SS. The
+supply current falls with the power, and the SRAMs are still taken at 3 mW each
+for the IR check.
+
+Make targets
+============
+
+``make signoff`` rebuilds all six levels to GDS, runs the project's own
+checks on each and the whole sign-off of each. ``SIGNOFF_FLAGS=--record``
+renews ``runs/signoff.csv``, and ``SIGNOFF_FLAGS=--release`` makes a release
+run, which compares its figures with that file. The other targets are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - What it does
+   * - ``make synth``, ``place``, ``cts``, ``grt``, ``route``, ``final``,
+       ``gds``
+     - one stage of the frozen level each, rerun when an input's content
+       changes
+   * - ``make eco``, ``eco-pictures``
+     - the patched copy, its synthesis, the ECO layout stage and GDS, and the
+       ECO's pictures
+   * - ``make eco-bench``, ``eco-trace-monitor``
+     - the ECO level's bench in sign-off, and the bench with the monitor that
+       compares every trace word with its registers
+   * - ``make trace-bits``
+     - the choice of the second trace word's bits (writes
+       ``eco/trace_bits.txt``)
+   * - ``make check-floorplan check-clock check-scan check-xreset
+       check-latency check-vt``
+     - the project's own checks on the frozen level (``make eco-checks`` for
+       the ECO level)
+   * - ``make model``
+     - the Murphi protocol models, outside CI
+   * - ``make grade``, ``grade-bench``
+     - the speed grade from synthesis to GDS in ``build/1200mhz``, and its
+       bench in sign-off (``make grade-checks`` runs its own checks)
+   * - ``make compact``, ``compact-checks``
+     - the compact derivative with its spare cells from synthesis to GDS in
+       ``build/compact``, and its own checks (``make compact-bumps`` rewrites
+       its committed bump map)
+   * - ``make metal-eco``, ``metal-eco-checks``
+     - the metal-only ECO's patched copy, its synthesis, the ECO stage on the
+       compact final database and GDS in ``build/metal_eco``, and its own
+       checks
+   * - ``make signoff-metal-eco``, ``metal-eco-ci``
+     - the metal-only ECO's own checks and whole sign-off, and its lock,
+       design and bench checks as in CI
+   * - ``make spare-table``
+     - the island table of these notes (``doc/spare_cells.rst``), from the
+       metal-only ECO's final layout
+   * - ``make lowpower``, ``lowpower-checks``, ``signoff-lowpower``
+     - the low-power level's patched copy, its synthesis and layout to GDS in
+       ``build/lowpower``, its own checks and its whole sign-off
+   * - ``make lowpower-compare``, ``lowpower-compare-negative``,
+       ``lowpower-compare-mutants``
+     - the port comparison of the low-power and ECO RTL copies, its run on a
+       copy with a held ``list_data``, and its runs on nine mutated copies,
+       each of which must fail
+   * - ``make lowpower-gates``, ``power-breakdown-eco``,
+       ``power-breakdown-lowpower``
+     - each clock gate's enable slack at SS on the low-power level's routed
+       database, and a level's logic power by part and unit from its sign-off
+       run
+   * - ``make power-estimate ESTIMATE_DB=... ESTIMATE_ACTIVITY=...``
+     - the power of any stage's database with the workload's activity and
+       placement parasitics at the typical corner
+   * - ``make handoff``, ``handoff-view-check``
+     - the hand-off views of all six levels in ``build/handoff/frozen``,
+       ``eco``, ``1200mhz``, ``compact``, ``metal_eco`` and ``lowpower``, and
+       the comparison of each level's timing views with its block
+   * - ``make doc-picture``, ``compact-picture``, ``metal-eco-picture``,
+       ``lowpower-picture``
+     - the layout picture in ``doc/``, the compact level's islands
+       (``runs/compact_layout.png``), the metal-only ECO's changed nets
+       (``runs/metal_eco_nets.png``) and the low-power level's layout
+       (``runs/lowpower_layout.png``)
+
+``build/`` may be a link to a folder outside the checkout. CI makes a plain
+folder.
+
+Continuous integration
+======================
+
+CI runs ``.ci/run``, which calls ``make ci``. It checks the bench cases
+against their generator and then runs three groups of steps side by side:
+
+- ``signoff run --only lock,design,bench,coverage,mutants`` on the frozen
+  level.
+- The ECO patch, applied once, with ``signoff run --only lock,design,bench``
+  on the ECO level and on the 1.2 GHz grade and ``--only lock,design`` on the
+  compact derivative, the metal-only ECO's own patched copy with ``--only
+  lock,design,bench``, the low-power level's own patched copy with ``--only
+  lock,design,bench`` and its port comparison (with the run that must fail),
+  and ``signoff run --early`` on the synthesized netlists of the ECO level,
+  the grade, the metal-only ECO and the low-power level.
+- The flow of the frozen level (synthesis, placement with the floorplan,
+  placement, legality, supply and constraint checks, the floorplan and
+  threshold-voltage checks, the final stage, the equivalence of the placed
+  netlist with the RTL and ``signoff run --early`` on the placed DEF), and
+  the compact level's placement with its floorplan check and ``signoff run
+  --early`` on its placed DEF. The frozen flow runs to its final stage
+  because the compact level takes its pin order from the frozen final
+  layout.
+
+The bench runs once for each distinct design description. The frozen level's
+bench stands for itself, and the ECO level's stands for the ECO level and the
+compact derivative, which share one design description (``build/eco/src``).
+The grade's bench runs at 0.833 ns, and the metal-only ECO's runs the patched
+bench with its ``stalls`` run.
+
+.. list-table:: CI time for release 1.3
+   :header-rows: 1
+
+   * - Run
+     - Cores
+     - Steps passed
+     - Time
+   * - ci-1.3, fresh clone of commit 6794f9e
+     - 7 of the machine's 15, while a sign-off used the other 8
+     - 20 of 20
+     - 10.0 minutes (602 s)
+   * - fresh clone of commit 97d1596, with an empty HOME
+     - the same 7, with the rest of the machine idle
+     - 20 of 20
+     - 8.5 minutes (508 s)

@@ -2157,8 +2157,9 @@ logic before the gate.
 With most registers behind gates, the leaves that clock registers directly are few, and the
 nearest one to an SRAM lies 15 to 45 um away. The SRAM's buffer hung on that leaf's net made
 the SRAMs the tree's latest sinks, up to 365 ps at the tree stage. Each SRAM buffer now takes the
-net one level above that leaf, which brings the SRAMs 20 to 60 ps ahead of the registers, within
-the 80 ps skew limit. A larger leaf cluster (32 sinks within 60 um, against 24 within 40 um) and
+net one level above that leaf. On the routed level the SRAMs are clocked at 271 to 291 ps and
+the registers at 283 to 329 ps (median 306 ps) at SS without derates, and the skew of 58 ps is
+within the 80 ps limit. A larger leaf cluster (32 sinks within 60 um, against 24 within 40 um) and
 smaller banks (16 and 24 bits) were judged at the tree stage and are not taken (run
 lowpower-closure).
 
@@ -2181,3 +2182,68 @@ and skew, the SLVT share, the append latency and the floorplan check. Because a 
 register differs from the ECO level's in cycles that carry nothing, the two RTL copies are
 compared at their ports, cycle by cycle, in one simulation (``make lowpower-compare``,
 section Power recovery of the verification notes).
+
+Measured results
+----------------
+
+The level was laid out with the flow above (run lowpower-closure, where each measure was judged
+at the tree stage with a power estimate) and signed off (run lowpower-signoff), with SIGNOFF
+PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - ECO level
+     - Low-power level
+   * - logic power, workload
+     - at most 14.2 mW
+     - 15.78 mW
+     - 6.14 mW (61% less)
+   * - power, of which SRAMs (estimate)
+     - none
+     - 64.11 mW, 48.33 mW
+     - 54.47 mW, 48.33 mW
+   * - registers on the free-running clock
+     - none
+     - 6,308
+     - 1,098
+   * - clock gates
+     - none
+     - 1,359
+     - 596
+   * - setup slack, SS
+     - at least 0
+     - +86.6 ps
+     - +27.8 ps
+   * - hold slack, FF
+     - at least 0
+     - +7.0 ps
+     - +8.7 ps
+   * - worst gate enable slack, SS
+     - at least 0
+     - not listed
+     - +236.6 ps
+   * - ``clk`` insertion, late-derated, and skew
+     - 350 ps, 80 ps
+     - 345.5 ps, 28.4 ps
+     - 346.0 ps, 58.0 ps
+   * - static IR drop (estimate)
+     - at most 3%
+     - 1.21%
+     - 1.16%
+   * - SLVT share
+     - at most 28%
+     - 5.2%
+     - 3.3%
+   * - sustained rate, append latency
+     - at least 0.75, at most 7
+     - 0.768, 7
+     - 0.768, 7
+
+Gating took the registers on the free-running clock from 7.55 mW to 1.36 mW, and with them the
+leaf nets of the tree, so the tree's buffers fell from 6.39 mW to 2.94 mW. Wider banks took the
+gates from 1,359 to 596 and their power from 0.75 mW to 0.30 mW. The SRAMs' part did not move, so holding their address and write data saves nothing
+that this kit's SRAM view can show. The setup margin fell to +27.8 ps, on the event counters'
+carry, which synthesis built as a ripple of OR gates. It is met and was left as it is.

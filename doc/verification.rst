@@ -803,12 +803,14 @@ every ``clk`` edge and after any change of either copy's outputs, ``trace_data``
    * - four random runs
      - own traffic: primitives around a moving hot spot, ``list_ready`` phases from 0% to 100%,
        FLUSH answers, register writes (ENABLE, FLUSH, TRACE_SELECT with SPARE, COUNTER_CLEAR,
-       unmapped addresses), reads with ``rready`` delays, and core, AXI and joint resets off the
-       clock edge, a fifth of them in ``test_mode``
-     - 102,735 to 107,797 each
+       unmapped addresses), reads with ``rready`` delays, core, AXI and joint resets off the
+       clock edge, a fifth of them in ``test_mode``, and sweeps of small primitives over blocks
+       of tiles
+     - 100,655 to 103,025 each
 
 The random runs start from all zeros (seeds 1 and 2) and all ones (seeds 3 and 4). Each fails
-unless it saw primitives, beats, a flush, a split, trace activity, reads and each kind of reset.
+unless it saw primitives, beats, a flush, a split, a sweep, trace activity, reads and each kind
+of reset.
 All fourteen runs pass. ``make lowpower-compare-negative`` runs workload and backpressure on a
 copy whose drain output register holds ``list_data`` while ``list_valid`` is low, and passes only
 if the comparison fails while the bench passes. It does, at ``clk`` cycles 625 and 535.
@@ -827,8 +829,24 @@ caught:
 
 Three survive, because they only put back an every-cycle load and are equivalent at the ports:
 the split engine's pool write data, the group's list request bank, address and record, and the
-SRAM read output register. The mutated copies are not committed. Sign-off's own mutants at the
-level caught 30 of 30 and 20 of 20 (run lowpower-signoff).
+SRAM read output register. These mutated copies are not committed.
+
+Sign-off's own mutants run only the locked bench. At this level they caught 29 of 30 and 19 of
+20 (run lowpower-signoff), and the two survivors were not load enables. Mutant 96 lets a core
+reset leave FLUSH_REQUESTS at its count unless a flush request comes with it. The comparison
+catches it, because the random runs read the counters after core resets. Mutant 15 moves the
+clear of quadrant 0 of pool slot 4 in group 0 onto slot 0. No port can show it, since a slot's
+counts are read only for a tile in split mode and the end of that split loads all four quadrants
+first, so it stays a survivor. A probe in a scratch run saw the slot differ in 74,563 to 89,771
+cycles of each random run with no reader in any of them, which is evidence from simulation, not
+a proof.
+
+The random runs also send sweeps, which place small primitives in a block of six to ten tiles
+per group in turn, so every group takes pool slots 4 to 7 and runs out of slots.
+``make lowpower-compare-mutants`` builds mutant 96 and eight copies that each move every
+sub-bin count write of one slot of group 0 to the slot that differs in bit 2, and passes only if
+the comparison finds a mismatch on each. Without the sweeps, slots 4 to 7 passed all four random
+runs. With them, the first random run catches all nine.
 
 Limits of the comparison
 ------------------------

@@ -288,3 +288,42 @@ taps and fill. Each run has a short record beside this file.
      - 0
      - 0
      - 8174 / 8196 / 8458 / 8345 / 8345
+   * - four-state-trace-word
+     - 6165088
+     - four-state bench runs at the ECO and metal-only ECO levels: bits 30:28 of the second trace
+       word unknown, from the unreset ``tile_slot`` read through ``stage_slot``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - power-breakdown
+     - cb22cac (release-1.3's ECO sign-off)
+     - the ECO level's logic power by part and unit: 15.78 mW, 7.55 mW in registers on the
+       free-running clock
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - lowpower-closure
+     - scripts of 5ce1b4e to b30cde1
+     - low-power level: each measure judged at the tree stage with a power estimate, then to GDS
+     - +21.3 (flow, routed)
+     - 0
+     - +13.4 (flow)
+     - 0
+     - 0 (router)
+     - 8032
+   * - lowpower-signoff
+     - b30cde1 (layout of lowpower-closure)
+     - low-power level, own checks and whole sign-off with ``--record``, SIGNOFF PASS; logic power
+       6.14 mW against 14.2 mW
+     - +27.8
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 8032
