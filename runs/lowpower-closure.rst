@@ -57,7 +57,7 @@ Measures
      - no
    * - banks of at most 16 bits
      - 1,093
-     - BANK16
+     - 7.50 mW
      - 388.7 ps
      - no
 
@@ -78,7 +78,7 @@ Cause and fix
   nearer leaves that clock gates did not help, because the tree reaches gates early on purpose:
   the SRAMs then came 130 ps before the latest register.
 - Larger clusters saved 0.13 mW but made the tree 23 ps slower. Smaller banks made it slower
-  too and cost more gates. Neither was taken.
+  too and cost more gates (7.19 and 7.50 mW). Neither was taken.
 - A designed trunk from the southwest pin was not built. The trunk takes 0.31 mW of the level's
   6.14 mW (``make power-breakdown-lowpower``), so it could save a part of that at most, and the
   released tree meets insertion.
