@@ -629,7 +629,7 @@ compact derivative, which share one design description (``build/eco/src``).
 The grade's bench runs at 0.833 ns, and the metal-only ECO's runs the patched
 bench with its ``stalls`` run.
 
-.. list-table:: CI time for release 1.3
+.. list-table:: CI time
    :header-rows: 1
 
    * - Run
@@ -644,3 +644,7 @@ bench with its ``stalls`` run.
      - the same 7, with the rest of the machine idle
      - 20 of 20
      - 8.5 minutes (508 s)
+   * - ci-1.4, fresh clone of commit f1cf2c0, with an empty HOME
+     - 7 of the machine's 15, while the release run used 8
+     - 24 of 24
+     - 13.0 minutes (779 s)
