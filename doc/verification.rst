@@ -856,9 +856,9 @@ Limits of the comparison
 - ``scan_en`` stays low, so no shift is compared. Scan shift through every chain runs on the
   level's final netlist (``make lowpower-checks``).
 - The negative rule finds the drain's line by its text and fails if that line changes.
-- The four-state workload, split and overflow runs fail at this level as at the ECO level, on
-  bits 30:28 of the second trace word (section ECO level, Four-state runs). They were not run
-  on this level's copy.
+- The four-state workload, split and overflow runs fail at this level with the ECO level's 131,
+  267 and 552 errors, on bits 30:28 of the second trace word (section ECO level, Four-state
+  runs). The other ten four-state runs pass.
 
 What is not checked
 ===================

@@ -66,3 +66,11 @@ the register without a reset and on the rest rule now says that a four-state sim
 bits 28 to 30 unknown at rest. The RTL and the locked bench stay as they are, so the three
 four-state runs keep failing. Not run: a gate-level four-state run and the own four-state reset
 check, which watches control outputs only.
+
+Low-power level
+---------------
+
+The same script on the low-power level's patched copy (commit f1cf2c0,
+``BENCH_DESIGN=build/lowpower/src/design.json``) gave the same result: workload, split and
+overflow fail with 131, 267 and 552 errors, with the first rest-check error at cycle 14905 as
+above, and the other ten runs pass.
