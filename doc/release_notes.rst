@@ -2,6 +2,83 @@
 Jeannette-BIN release notes
 ============================
 
+Release 1.4
+===========
+
+Release 1.4 recovers power at the released function for phone parts where the block's power
+matters more than its area. A sixth level, ``jeannette_bin_lowpower``, is the ECO level's
+function at 1.0 GHz with load enables on its data registers, laid out anew in the frozen
+footprint. Its logic takes 6.14 mW on the workload, against 15.78 mW at the ECO level and the
+limit of 14.2 mW. The five released levels are unchanged.
+
+Levels
+------
+
+- Frozen, ECO, 1.2 GHz grade, compact derivative and metal-only ECO: as in release 1.3.
+- Low power (``jeannette_bin_lowpower``): a copy of the frozen sources with the trace group's
+  patch and then ``power_recovery/load_enables.patch``, which changes RTL only, synthesized
+  with gate banks of 2 to 64 bits and laid out with the flow settings of
+  ``flow/config_lowpower.mk`` in ``build/lowpower``. Die, pins, pin order, SRAM placement, bump
+  map and grid are the frozen level's.
+
+Contents
+--------
+
+- The power breakdown of the ECO level (``scripts/power_breakdown.py``, ``make
+  power-breakdown-eco``) and a power estimate of any stage (``make power-estimate``).
+- The recovery's RTL patch: load enables from valid bits on pipeline, broadcast, SRAM wrapper
+  and drain registers, clears inside the enables of the count tables and counters, and SRAM
+  address (list banks) and write data held while the chip enable is low. No register that a
+  trace word shows changes, nor does the drain's output register.
+- Flow settings with the released values as defaults: the tree's cluster size and diameter, the
+  SRAM clock buffer's tree level (one level up at the low-power level) and the gate bank widths
+  of synthesis. The released levels' databases are unchanged, which the record checks of the
+  release run show.
+- The port comparison of the low-power and ECO RTL copies (``make lowpower-compare``), with the
+  run on a held ``list_data`` and nine mutated copies that must fail it, and the gate enable
+  report (``make lowpower-gates``).
+- The hand-off of the sixth level in ``build/handoff/lowpower``, and the view check now at the
+  typical corner too.
+- CI gains the low-power level's lock, design and bench checks, the early checks on its
+  synthesized netlist and the port comparison with its failing runs, and installs GNU patch
+  when missing.
+- The cause of the four-state failures of the second trace word (run four-state-trace-word),
+  with the interface and verification notes corrected.
+- The README is short again. Make targets and CI detail moved to the integration notes.
+- The specification's section Power recovery, rows 77 to 81 of the design review, and the run
+  records power-breakdown, lowpower-closure, lowpower-signoff and four-state-trace-word.
+
+Checks
+------
+
+- The release run release-1.4 (runs/release-1.4.rst) built commit 399a821 from a clean clone
+  with an empty build folder and ran ``make signoff handoff handoff-view-check
+  SIGNOFF_FLAGS=--release`` in 147 minutes, with exit status 0: SIGNOFF PASS at all six levels,
+  each with its record check, the own checks of every level, the hand-off of all six, 24 of 24
+  port-slack comparisons at 0.000 ps and 36 of 36 view comparisons at the slow, typical and fast
+  corners.
+- The low-power level's first sign-off (run lowpower-signoff) gave SIGNOFF PASS with 29 checks
+  passed and recorded its figures: logic power 6.14 mW against 14.2 mW, setup +27.8 ps at SS,
+  hold +8.7 ps at FF, ``clk`` insertion 346.0 ps late-derated, IR drop 1.16%, SLVT 3.3%.
+- The port comparison passed all 14 runs and failed, as it must, on the held ``list_data`` copy
+  and on all nine mutated copies.
+- CI (run ci-1.4) passed 24 of 24 steps in 13.0 minutes on 7 cores, on a fresh clone of commit
+  f1cf2c0 with an empty HOME.
+
+Skipped or left open
+--------------------
+
+- The low-power level's setup margin is +27.8 ps, on the event counters' carry chain, against
+  +86.6 ps at the ECO level. Its ``clk`` insertion keeps 4.0 ps in hand.
+- Sign-off's mutant 15 survives at the low-power level. It moves one clear of a sub-bin count
+  that no reader can see, and no port comparison can catch it.
+- The SRAM clocks are not gated, as the plan gives, since the SRAM's view charges every edge.
+  The macros' part stayed at 48.33 mW.
+- A designed clock trunk was not built. The trunk takes 0.31 mW at the low-power level.
+- The four-state workload, split and overflow runs fail at the low-power level as at the ECO
+  level, with the same errors on bits 30:28 of the second trace word, which the interface leaves
+  undefined there.
+
 Release 1.3
 ===========
 
@@ -10,6 +87,36 @@ masks can change, and proves it with one change made in metal alone. The compact
 out again with 36 islands of spare cells, and a fifth level, ``jeannette_bin_metal_eco``, adds
 a change of stall accounting on that layout by rewiring three spare cells. The frozen, ECO and
 1.2 GHz levels are unchanged.
+
+Levels
+------
+
+- Frozen (``jeannette_bin``): the design signed off at RTL freeze, with the RTL of commit
+  99774e3 and the outline frozen by commit ae919b7.
+- ECO (``jeannette_bin_eco``): the late change, a second trace word selected by
+  TRACE_SELECT.SPARE (split engine, hold-queue occupancy and pool use of one group). A layout
+  stage builds it on the frozen final database with outline, pins, pin order and macro placement
+  unchanged. Its RTL and bench changes are the patch ``eco/trace_group.patch``, applied to a copy
+  of the frozen sources.
+- 1.2 GHz grade (``jeannette_bin_1200mhz``): the ECO level's function laid out anew for ``clk``
+  at 0.833 ns in the frozen footprint, with its own constraints, flow settings
+  (``flow/config_1200mhz.mk``) and build folder (``build/1200mhz``).
+- Compact derivative (``jeannette_bin_compact``): the ECO level's function at 1.0 GHz on a die
+  of 204.930 by 136.620 um (27,998 um2, 20% below 34,891 um2), with the frozen pin edges and
+  order and its own floorplan, bump map (``signoff/jeannette_bin_compact.bumps.toml``), flow
+  settings (``flow/config_compact.mk``) and build folder (``build/compact``). It now carries 36
+  islands of spare cells (576 cells, 62.5 um2), placed after the first global placement.
+- Metal-only ECO (``jeannette_bin_metal_eco``): a change of stall accounting made on the compact
+  level's final database from three spare cells. INPUT_STALLS counts only while the core's
+  ENABLE is set, and STATUS bit 4 shows that a stall was counted. No cell is added, removed,
+  moved or resized, and only the 13 changed nets are rewired. Its RTL and bench changes are the
+  patch ``eco/stall_accounting.patch``, applied after the trace group's to a copy of the frozen
+  sources, and its build folder is ``build/metal_eco``.
+
+The RTL in ``rtl/`` is unchanged since release 1.0. Before the release run, the frozen, ECO and
+grade levels had last been signed off in the release run release-1.2 (runs/release-1.2.rst), the
+compact level with its spare cells in compact-spares-signoff and the metal-only ECO in
+metal-eco-signoff.
 
 Contents
 --------
@@ -34,9 +141,10 @@ Contents
 - The level's hand-off in ``build/handoff/metal_eco``, with a full pin comparison against the
   compact level, and the spare-cell list ``jeannette_bin.spares.csv`` at both levels with
   spares. ``make spare-table`` writes the island table of the integration notes.
-- CI runs the metal-only ECO's bench, the compact level's placement with its floorplan check,
-  and the early sign-off checks on the synthesized netlists of the ECO level, the grade and the
-  metal-only ECO.
+- CI gains eight steps: the frozen level's final stage, which the compact level needs for its
+  pin order, the early sign-off checks on the synthesized netlists of the ECO level, the grade
+  and the metal-only ECO, the metal-only ECO's bench, and the compact level's placement with its
+  floorplan check and the early sign-off check on its placed DEF.
 - The specification's section Spare cells and a metal-only ECO, the interface's section
   Metal-only ECO: stall accounting, rows 66 to 69 of the design review, and the run records
   compact-spares, compact-spares-signoff, metal-eco-layout and metal-eco-signoff.
@@ -63,9 +171,9 @@ Checks
 - Release run release-1.3 (runs/release-1.3.rst): commit cb22cac from a clean checkout with an
   empty build folder, ``make signoff handoff handoff-view-check SIGNOFF_FLAGS=--release``, 78
   minutes, exit 0. SIGNOFF PASS at all five levels (29, 30, 30, 30 and 30 checks passed), each
-  with its record check. The own checks passed at every level, the hand-off of every level was
-  written with port slack equal to the project's at both corners, and all 20 view comparisons
-  passed. Later commits change documents only.
+  with its record check against runs/signoff.csv. The own checks passed at every level, the
+  hand-off of every level was written with port slack equal to the project's at both corners,
+  and all 20 view comparisons passed. Later commits change documents only.
 
 Skipped or left open
 --------------------
@@ -85,10 +193,18 @@ Skipped or left open
   Sign-off's bench runs two-state and passes. The cause is not found.
 - The worst setup path of the metal-only ECO is its enable term, ``prim_valid`` into
   ``u_input.event_stalled``, at +40.4 ps.
-- From earlier releases: hold at FF has 7.0 ps of margin at the frozen and ECO levels and
-  4.9 ps at the grade, ``clk`` insertion 4.5 ps at the ECO level, the grade's SLVT share of
-  17.5% is not broken down, the typical corner's timing view is not compared at any level, the
-  SRAMs have typical-only views and no layout, and antenna rules are not checked.
+- Hold at FF has 7.1 ps of margin at the compact level, from ``scan_in[4]`` into a scan input in
+  group 3, and 7.2 ps on the same path at the metal-only ECO. The frozen and ECO levels keep
+  7.0 ps (SRAM write data into ``u_group1.u_pool1``) and the grade 4.9 ps (SRAM address into
+  ``u_group2.u_pool1``).
+- The compact level's channel target at global placement stays at 55%, raised from 50% after
+  three placements (run compact-closure). The channels fill to about 52% at any placer density,
+  and partial blockages that met 50% cost 27% more wire and left global routes overflowed. At the
+  final layout with the spare cells the channels hold 58.9% to 62.5% of their rows (run
+  compact-spares).
+- From earlier releases: ``clk`` insertion has 4.5 ps of margin at the ECO level, the grade's
+  SLVT share of 17.5% is not broken down, the typical corner's timing view is not compared at any
+  level, the SRAMs have typical-only views and no layout, and antenna rules are not checked.
 
 Release 1.2
 ===========

@@ -327,3 +327,13 @@ taps and fill. Each run has a short record beside this file.
      - 0
      - 0
      - 8032
+   * - release-1.4
+     - 399a821
+     - all six levels from a clean checkout, whole sign-off with ``--release``, SIGNOFF PASS at
+       all six; hand-off and view check of every level at three corners
+     - +86.9 / +86.6 / +34.4 / +52.2 / +40.4 / +27.8
+     - 0
+     - +7.0 / +7.0 / +4.9 / +7.1 / +7.2 / +8.7
+     - 0
+     - 0
+     - 8174 / 8196 / 8458 / 8345 / 8345 / 8032
