@@ -648,3 +648,7 @@ bench with its ``stalls`` run.
      - 7 of the machine's 15, while the release run used 8
      - 24 of 24
      - 13.0 minutes (779 s)
+   * - fresh clone of commit 047db8a, with an empty HOME
+     - the same 7, with the rest of the machine idle
+     - 24 of 24
+     - 13.7 minutes (822 s)
