@@ -245,6 +245,10 @@ module binner_registers
   end
 
   // CORE CONTROLS
+  // The register file's reset asserts at an axi_clk edge, and a write applied at that edge still
+  // loads its fields. While the reset is asserted the core takes no command and keeps its
+  // selection, so that such a write has no effect; ENABLE and the trace enable fall one cycle after
+  // controls_valid does.
   always_ff @(posedge clk) begin
     if (reset) begin
       control_enable <= 1'b0;
@@ -252,12 +256,17 @@ module binner_registers
       counter_clear <= 1'b0;
       trace_enable <= 1'b0;
       trace_group <= 2'd0;
-    end else begin
+    end else if (!axi_reset) begin
       control_enable <= controls_valid & enable_field;
       flush_command <= controls_valid & axi_first_cycle & flush_field;
       counter_clear <= controls_valid & axi_first_cycle & clear_field;
       trace_enable <= controls_valid & trace_enable_field;
       trace_group <= trace_group_field;
+    end else begin
+      control_enable <= controls_valid & control_enable;
+      flush_command <= 1'b0;
+      counter_clear <= 1'b0;
+      trace_enable <= controls_valid & trace_enable;
     end
   end
 
