@@ -147,24 +147,27 @@ set enable_inverted [pin_net [register u_registers.trace_enable] QN]
 set spare_field [register u_registers.trace_spare_field]
 set spare_field_inverted [pin_net $spare_field QN]
 
-# The group select register clears on the core reset through one NOR gate beside it. Its other
-# input is the synchronous reset, which the new register and the trace word take from there.
+# The group select register holds while the register file is in reset and clears on the core
+# reset, through an AOI221 beside it: D = ~(hold & axi_reset | hold & field_n | reset), where
+# hold = ~(axi_reset & q) is a NAND2. The new register copies that logic, and the trace word takes
+# the core reset from its C input.
 set group_register [register "u_registers.trace_group\[0\]"]
-set group_clear [driver_of [pin_net $group_register D]]
-if {![string match NOR2* [[$group_clear getMaster] getName]]} {
-  eco_fail "trace_group\[0\] is not cleared by a NOR2 gate ([[$group_clear getMaster] getName])"
+set group_next [driver_of [pin_net $group_register D]]
+if {![string match AOI221* [[$group_next getMaster] getName]]} {
+  eco_fail "trace_group\[0\] is not loaded through an AOI221 gate ([[$group_next getMaster] getName])"
 }
-set reset ""
-foreach pin {A B} {
-  set net [pin_net $group_clear $pin]
-  if {[driver_of $net] != [register "u_registers.trace_group_field\[0\]"]} {
-    set reset $net
-  }
+set field_net [pin_net [register "u_registers.trace_group_field\[0\]"] QN]
+set reset [pin_net $group_next C]
+set hold_net [pin_net $group_next A1]
+if {[pin_net $group_next B1] != $hold_net || [pin_net $group_next B2] != $field_net} {
+  eco_fail "[$group_next getName] is not wired as hold, axi_reset, hold, field, reset"
 }
-if {$reset == ""} {
-  eco_fail "no reset input found on [$group_clear getName]"
+set axi_reset [pin_net $group_next A2]
+set hold_gate [driver_of $hold_net]
+if {![string match NAND2* [[$hold_gate getMaster] getName]] || [pin_net $hold_gate A] != $axi_reset} {
+  eco_fail "the hold term of trace_group\[0\] is not a NAND2 of the register file reset"
 }
-puts "ECO: core reset taken from net [$reset getName]"
+puts "ECO: core reset taken from net [$reset getName], register file reset from [$axi_reset getName]"
 
 set trace_registers {}
 for {set bit 0} {$bit < 32} {incr bit} {
@@ -203,12 +206,17 @@ for {set group 0} {$group < 4} {incr group} {
 # TRACE_SELECT reaches both on the same clk edge. It joins the group select's clock net and
 # scan enable, and the scan chain right after the group select register.
 set spare_place [centre $group_register]
-set spare_next [add_net eco_trace_spare_next]
-set spare_clear [add_cell NOR2xp67_ASAP7_75t_R eco_trace_spare_clear $spare_place]
-connect $spare_clear [list A $spare_field_inverted B $reset Y $spare_next]
-
-set spare_register [add_cell [[$group_register getMaster] getName] "u_registers.trace_spare\$_SDFF_PP0_" $spare_place]
+set spare_register [add_cell [[$group_register getMaster] getName] "u_registers.trace_spare\$_SDFFE_PP0P_" $spare_place]
 set spare_inverted [add_net eco_trace_spare_inverted]
+set spare_value [add_net eco_trace_spare_value]
+set spare_hold [add_net eco_trace_spare_hold]
+set spare_next [add_net eco_trace_spare_next]
+set gate [add_cell INVxp67_ASAP7_75t_R eco_trace_spare_invert $spare_place]
+connect $gate [list A $spare_inverted Y $spare_value]
+set gate [add_cell [[$hold_gate getMaster] getName] eco_trace_spare_keep $spare_place]
+connect $gate [list A $axi_reset B $spare_value Y $spare_hold]
+set gate [add_cell [[$group_next getMaster] getName] eco_trace_spare_load $spare_place]
+connect $gate [list A1 $spare_hold A2 $axi_reset B1 $spare_hold B2 $spare_field_inverted C $reset Y $spare_next]
 connect $spare_register [list CLK [pin_net $group_register CLK] SE [pin_net $group_register SE] \
   D $spare_next QN $spare_inverted]
 
