@@ -261,9 +261,10 @@ at the ports, so it follows from the cycle of the drain's first beat.
 
 - The drain looks up tiles 0 to 127 in order, one per cycle from cycle 0, and
   makes no lookup in a cycle in which eight lookups are open. A lookup is
-  open from the cycle after it is made. For an empty tile it closes after
-  four cycles. For a non-empty tile it stays open up to and including the
-  cycle in which the drain moves on to that tile.
+  open from the cycle after it is made. For an empty tile it is open in the
+  four cycles after the lookup and closed from the cycle in which its answer
+  is known. For a non-empty tile it stays open up to and including the cycle
+  in which the drain moves on to that tile.
 - The answer to a lookup is known five cycles after the lookup.
 - The drain moves on to the first non-empty tile in the cycle in which its
   answer is known.
@@ -359,7 +360,9 @@ wide and wraps.
      - PASS_END_PENDING
      - RO
      - 0
-     - an end-of-pass primitive was accepted and its drain has not ended
+     - an end-of-pass primitive was accepted and its drain has not ended.
+       It clears 4 ``clk`` cycles after the cycle in which the last beat of
+       that drain is taken, when ``prim_ready`` may rise again.
    * - 
      - 
      - 4
@@ -448,7 +451,7 @@ wide and wraps.
      - 
      - RO
      - 0
-     - list beats sent, marker beats excluded
+     - list beats taken on the list port, marker beats excluded
    * - 0x028
      - INPUT_STALLS
      - 31:0
@@ -456,7 +459,9 @@ wide and wraps.
      - RO
      - 0
      - ``clk`` cycles out of core reset with ``prim_valid`` high and
-       ``prim_ready`` low. At the metal-only ECO level, only those in which
+       ``prim_ready`` low, counted from the stall sampled at the fourth or
+       fifth ``clk`` edge after ``rst_n`` rises, the edge before E1 (section
+       Command timing). At the metal-only ECO level, only those in which
        the core's view of ENABLE is 1 (section Metal-only ECO: stall
        accounting).
    * - 0x02C
@@ -515,11 +520,13 @@ TRACE_SELECT.GROUP while TRACE_SELECT.ENABLE is 1. It is zero otherwise.
    * - Bits
      - Field
    * - 0
-     - append valid (count update active)
+     - append valid (count update active), set for every append that takes
+       the count update, a broadcast append or a held primary head
    * - 5:1
      - local tile
    * - 10:6
-     - count after the update
+     - count after the update, unchanged when the append is not written to
+       the list
    * - 12:11
      - mode. 0 primary, 1 split pending, 2 split.
    * - 13

@@ -360,8 +360,10 @@ Any other FLUSH is ignored and counted.
 
 A granted flush freezes the input, setup and stepper with their contents.
 The beats already issued land in the groups within four cycles and show in
-their registered status one or two cycles later, so the flush drain starts 6
-cycles after the grant, or later if a group is not yet settled then. Its beats
+their registered status one or two cycles later, so the flush drain's cycle 0
+starts at edge B + 8 of the FLUSH write, 6 cycles after ``flush_req`` falls,
+or later if a group is not yet settled then (edge B and cycle 0 as in
+*Jeannette-BIN interface*, sections Command timing and Drain pace). Its beats
 carry flush = 1, which marks a partial pass. When it ends, the freeze lifts,
 the frozen windows resume and each held queue head goes on into the cleared
 lists ahead of any later append to its tile.
@@ -485,7 +487,10 @@ register, and then leaves a margin.
    * - ``s_axi_aresetn``
      - 2 ``axi_clk`` edges (4 ``clk`` cycles)
      - 3 ``axi_clk`` edges
-     - 8 ``axi_clk`` cycles (16 ``clk`` cycles), with ``rst_n`` released
+     - 8 ``axi_clk`` cycles (16 ``clk`` cycles), with ``rst_n`` released,
+       or ending during or together with a core reset of at least 16
+       ``clk`` cycles, which then resets the register file until E3
+       (*Jeannette-BIN interface*, section Command timing)
 
 Two edges clear the whole core, because every pipeline valid bit, the credit
 counts, the hold-queue pointers and the drain state are cleared together and

@@ -878,8 +878,9 @@ What is not checked
 - Review case 3 is a timing hazard. A zero-delay simulation shows only that
   the block completes its pass after an AXI reset during a FLUSH write.
 - INPUT_STALLS is not compared across a core reset with ``prim_valid``
-  high, other than from a COUNTER_CLEAR on, because the cycles in which the counter itself leaves reset are not
-  fixed at the port.
+  high, other than from a COUNTER_CLEAR on, although *Jeannette-BIN
+  interface*, section Register map, fixes the first stall that it counts
+  after the reset.
 - At the ECO level, most bits of the second word are checked at rest and by
   rules, not cycle by cycle against a model, and its reset cases run once at
   rest with one phase of the AXI reset.
