@@ -57,6 +57,18 @@ VT_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/place.v
 check-vt: $(SYNTH_NETLIST)
 	python3 scripts/cell_report.py $(VT_NETLIST) --liberty $(CELL_LIBERTY) --slvt-max 28
 
+# CLOCK ROUTING RULES
+# The rule that each level's final DEF gives its clock nets, the width at which their M4 to M7
+# segments are drawn, and the layers of the clk port's net.
+CLOCK_RULE_LAYOUTS = build/layout build/eco/layout build/$(GRADE)/layout build/compact/layout \
+  build/metal_eco/layout build/lowpower/layout
+
+.PHONY: clock-rules
+clock-rules:
+	for layout in $(CLOCK_RULE_LAYOUTS); do \
+	  python3 scripts/clock_rules.py $$layout/final.def --level $$layout || exit 1; \
+	done
+
 # PICTURE
 .PHONY: doc-picture
 doc-picture: $(LAYOUT_DIR)/layout.png

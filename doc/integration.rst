@@ -589,6 +589,10 @@ run, which compares its figures with that file. The other targets are:
      - the hand-off views of all six levels in ``build/handoff/frozen``,
        ``eco``, ``1200mhz``, ``compact``, ``metal_eco`` and ``lowpower``, and
        the comparison of each level's timing views with its block
+   * - ``make clock-rules``
+     - the routing rule of each level's clock nets, the width at which their
+       M4 to M7 segments are drawn and the layers of the ``clk`` port's net,
+       read from the final DEFs
    * - ``make doc-picture``, ``compact-picture``, ``metal-eco-picture``,
        ``lowpower-picture``
      - the layout picture in ``doc/``, the compact level's islands
