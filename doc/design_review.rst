@@ -110,8 +110,12 @@ Bench runs are named by their ``test`` plusarg. The Murphi models run with
        design has over 200 clock gates.
      - serious
      - The tree builder builds the whole tree, steered by wire layers, LVT
-       clock cells, a wide-spacing rule and the SRAM clock-pin handling.
-     - make check-clock (350 ps, 420 ps, 80 ps), sign-off clock checks
+       clock cells and the SRAM clock-pin handling. The double width and
+       spacing rule that the tree stage assigns is not drawn by the router,
+       so the routed trees have the default rule at every level (release
+       1.5).
+     - make check-clock (350 ps, 420 ps, 80 ps), sign-off clock checks,
+       make clock-rules
    * - 11
      - A 14 um channel leaves row segments too short for taps, and about
        8,000 channel cells would sit untapped.
@@ -152,10 +156,13 @@ Bench runs are named by their ``test`` plusarg. The Murphi models run with
      - serious
      - Registers are reset from a copy stage that is synchronous on
        assertion as well as release. The asynchronous assertion only gates
-       ports, and the minimum reset lengths allow for the extra stage.
+       ports, and the minimum reset lengths allow for the extra stage. While
+       the copy stage holds the register file in reset, the core takes no
+       command and keeps its view of the controls, so a write whose
+       response was not given has no effect.
      - test=resets (the AXI reset in each ``clk`` cycle of an ``axi_clk``
-       cycle during a FLUSH write), sign-off crossing check, make
-       check-xreset
+       cycle during a FLUSH write, and after the write's address and data
+       were taken), sign-off crossing check, make check-xreset
    * - 16
      - After power-up the core runs for two ``clk`` edges on control
        registers that have never been reset, so a random ENABLE can take

@@ -560,7 +560,8 @@ both 1. No register address or reset value changes.
 The word is gated by the same enable as the first word. That enable is the
 core register ``trace_enable`` of ``binner_registers``, which loads
 TRACE_SELECT.ENABLE masked by the control mask (``controls_valid &
-trace_enable_field``) on every ``clk`` edge. While it is 0, ``trace_data``
+trace_enable_field``) on every ``clk`` edge at which the register file is
+out of reset. While it is 0, ``trace_data``
 is zero whatever SPARE and GROUP hold, so SPARE set alone leaves the port at
 zero.
 

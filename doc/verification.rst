@@ -235,8 +235,11 @@ appended.
        ``axi_clk`` cycle, with a primitive and a register access in the
        first cycle after each release, a core reset in the middle of a
        drain, an AXI reset just before the edge that takes a FLUSH write,
-       an AXI reset wholly inside a core reset, begun after ``axi_clk`` has
-       stopped and with a read response held, FLUSH and COUNTER_CLEAR
+       an AXI reset after the address and data of a FLUSH write were taken
+       and before its response (``flush_req`` must stay high, with no flush
+       drain and no ignored FLUSH counted), an AXI reset wholly inside a
+       core reset, begun after ``axi_clk`` has stopped and with a read
+       response held, FLUSH and COUNTER_CLEAR
        answered at E3 and at E4 after a core reset, and both resets in
        ``test_mode`` followed by a pass
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
@@ -284,7 +287,8 @@ Review findings and cases
    * - case 2, a flush drain reopens the input
      - overflow, fifth and sixth passes
    * - case 3, asynchronous assertion during a FLUSH write
-     - resets, last scenario (functional outcome only, see below)
+     - resets, the two scenarios of an AXI reset during a FLUSH write
+       (functional outcome only, see below)
    * - case 4, controls never reset at power-up
      - resets, power-up scenario
 
@@ -875,8 +879,11 @@ What is not checked
 - After a granted FLUSH only ``flush_req`` is timed. The cycle in which
   ``prim_ready`` falls and the cycle in which ``trace_data`` leaves zero
   after a core reset are not checked.
-- Review case 3 is a timing hazard. A zero-delay simulation shows only that
-  the block completes its pass after an AXI reset during a FLUSH write.
+- Review case 3 is a timing hazard, and the simulation has no delays. With
+  the AXI reset just before the edge that takes the write, it shows only that
+  the block completes its pass, whether or not the write was taken. With the
+  reset after the write's address and data were taken, it shows that the
+  FLUSH has no effect and is not counted.
 - INPUT_STALLS is not compared across a core reset with ``prim_valid``
   high, other than from a COUNTER_CLEAR on, although *Jeannette-BIN
   interface*, section Register map, fixes the first stall that it counts
