@@ -646,14 +646,50 @@ than replace it:
 
 - clock wires are estimated on M5 and above,
 - clock buffers and gates are LVT,
-- the upper levels use a rule of double width and double spacing,
 - the SRAM clock pins are taken off before the tree is built and hung on the
   register tree afterwards, so that the macros are not put on a tree of their
-  own,
-- the path from the southwest pin to the first branch point runs on M6 and M7.
+  own.
 
 A hand-placed trunk is tried only if insertion misses its limit, and then
 every gated net is listed and balanced by hand.
+
+The tree stage also gives every net between tree cells a rule of double
+width and double spacing on M4 to M7. The final DEF names that rule on those
+nets, but the router draws every one of their segments at the default width
+(marked TAPER), and the GDS shows 24 nm wires on M5 and 32 nm on M6. The net
+from the ``clk`` pin to the root buffer carries no rule and is routed like a
+signal net. So every routed tree has default width and spacing, and
+insertion and skew meet their limits with it. The table gives what the
+final DEFs of release 1.5 carry (``make clock-rules``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock nets
+     - Nets naming the double rule
+     - M4 to M7 segments drawn at double width
+     - Layers of the ``clk`` pin's net
+   * - frozen, ECO
+     - 2,906
+     - 956
+     - 0 of 2,473
+     - M1 to M7
+   * - 1.2 GHz
+     - 2,924
+     - 1,004
+     - 0 of 2,263
+     - M1 to M7
+   * - compact, metal-only ECO
+     - 2,905
+     - 962
+     - 0 of 2,080
+     - M1 to M5
+   * - low power
+     - 2,082
+     - 589
+     - 0 of 9,402
+     - M1 to M7
 
 .. list-table::
    :header-rows: 1
@@ -946,8 +982,8 @@ the first word. The change lands as an ECO on the signed-off layout, so it
 adds no register to a group and no logic beyond the trace multiplexer.
 
 - ``binner_registers`` gets one core register, ``trace_spare``. It is cleared
-  by the core reset and loads ``trace_spare_field`` on every ``clk`` edge,
-  beside ``trace_group``.
+  by the core reset and loads ``trace_spare_field`` beside ``trace_group``
+  on every ``clk`` edge at which the register file is out of reset.
 - Each ``binner_group`` brings out ``trace_state[31:0]``, a concatenation of
   32 of its existing register bits. The split engine, the hold queue and the
   SRAM wrapper get output ports that are wires from those registers.

@@ -106,7 +106,8 @@ dict for {inst original} $sram_clocks {
 detailed_placement
 
 # UPPER LEVELS
-# Nets between tree cells get double width and spacing; the leaf nets keep the default rule.
+# Nets between tree cells are given a double width and spacing rule, and the leaf nets keep the
+# default rule. The router draws every segment of the rule's nets at the default width.
 create_ndr -name clock_double -width {M4:M7 *2} -spacing {M4:M7 *2}
 set upper_nets 0
 foreach net [$block getNets] {
