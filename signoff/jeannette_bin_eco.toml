@@ -20,8 +20,8 @@ gds = "build/eco/layout/final.gds"
 [frozen]
 start = "build/layout/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_trace.trace_data*_DFF_P__*", "u_registers.trace_spare*"]
-reason = "the tie cells of trace bits 31:23 are replaced by the second word, and the new select register joins a leaf of the clock tree"
+except = ["u_trace.trace_data*_DFF_P__*", "_61457_", "u_registers.trace_spare*"]
+reason = "the tie cells of trace bits 31:23 are replaced by the second word (bit 24's keeps the name _61457_ that synthesis gave it), and the new select register joins a leaf of the clock tree"
 
 # ECO SIZE
 # Derived in the specification's section on the late change.
