@@ -24,3 +24,8 @@ STAGE_INPUTS_route = flow/route.tcl
 # With most registers behind clock gates, the leaves that clock registers directly are sparse and
 # often far from an SRAM, so each SRAM's buffer takes the net one level above its leaf.
 export SRAM_CLOCK_LEVELS_UP = 1
+
+# The gates and their subtrees add a level to most branches, and the LVT tree came out 18 ps over
+# the insertion limit (351.6 ps at SS without derates). SLVT buffers take about a sixth off each
+# stage. The clock gates stay LVT.
+export CTS_BUFFERS = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
