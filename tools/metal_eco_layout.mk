@@ -40,11 +40,14 @@ $(METAL_ECO_LAYOUT_DIR)/final.gds: $(METAL_ECO_LAYOUT_DIR)/final.odb $(call stam
 	  { tail $(METAL_ECO_LAYOUT_DIR)/gds.log; exit 1; }
 
 # The picture zooms on the taken spares and the registers that they serve, under the changed nets.
-# The register pattern leaves out the tie beside status[4], whose name ends in a number.
-METAL_ECO_TAKEN = ^(spare_03_inv_1|spare_03_nor2_1|spare_04_aoi22_1)$$
+# The spares are those that the rewiring log reports taken. The register pattern leaves out the
+# tie beside status[4], whose name ends in a number.
+METAL_ECO_TAKEN_CELLS = $(shell sed -n 's/^ECO: took \(spare_[0-9a-z_]*\) .*/\1/p' $(METAL_ECO_LAYOUT_DIR)/rewire.log 2>/dev/null | paste -sd'|' -)
+METAL_ECO_TAKEN = ^($(METAL_ECO_TAKEN_CELLS))$$
 METAL_ECO_REGISTERS = ^u_(input\.event_stalled|registers\.status\[4\]|registers\.control_enable)\$$\w*_$$
 
 runs/metal_eco_nets.png: $(METAL_ECO_LAYOUT_DIR)/final.gds flow/picture.py
+	@test -n '$(METAL_ECO_TAKEN_CELLS)' || { echo "$@: no taken spare cell in $(METAL_ECO_LAYOUT_DIR)/rewire.log"; exit 1; }
 	PICTURE_GDS=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 PICTURE_NETS=$(METAL_ECO_LAYOUT_DIR)/changed_nets.txt \
 	  PICTURE_HIGHLIGHT='$(METAL_ECO_TAKEN)' PICTURE_MARK='$(METAL_ECO_TAKEN)|$(METAL_ECO_REGISTERS)' \
 	  PICTURE_ZOOM='$(METAL_ECO_TAKEN)|$(METAL_ECO_REGISTERS)' PICTURE_ZOOM_MARGIN=3 klayout -zz -r flow/picture.py
