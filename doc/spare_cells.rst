@@ -17,62 +17,62 @@
      - none
    * - 01
      - strip
-     - 39.2
+     - 39.1
      - 9.1
      - 16
      - none
    * - 02
      - strip
      - 64.5
-     - 9.2
+     - 9.1
      - 16
-     - none
+     - spare_02_inv_2, spare_02_nor2_1
    * - 03
      - strip
      - 89.8
      - 9.1
      - 16
-     - spare_03_inv_1, spare_03_nor2_1
+     - spare_03_aoi22_1, spare_03_nand2_1
    * - 04
      - strip
-     - 115.2
-     - 9.2
+     - 115.1
+     - 9.3
      - 16
-     - spare_04_aoi22_1
+     - none
    * - 05
      - strip
-     - 140.5
+     - 140.4
      - 9.1
      - 16
      - none
    * - 06
      - strip
      - 165.9
-     - 9.2
+     - 9.1
      - 16
      - none
    * - 07
      - strip
      - 191.2
-     - 9.1
+     - 9.2
      - 16
      - none
    * - 08
      - strip
-     - 13.7
-     - 25.6
+     - 13.8
+     - 25.7
      - 16
      - none
    * - 09
      - strip
-     - 39.1
+     - 39.2
      - 25.6
      - 16
      - none
    * - 10
      - strip
      - 64.4
-     - 25.7
+     - 25.6
      - 16
      - none
    * - 11
@@ -84,49 +84,49 @@
    * - 12
      - strip
      - 115.2
-     - 25.7
+     - 25.6
      - 16
      - none
    * - 13
      - strip
      - 140.5
-     - 25.6
+     - 25.5
      - 16
      - none
    * - 14
      - strip
-     - 165.8
-     - 25.7
+     - 165.9
+     - 25.6
      - 16
      - none
    * - 15
      - strip
-     - 191.1
+     - 191.3
      - 25.7
      - 16
      - none
    * - 16
      - strip
      - 13.8
-     - 41.9
+     - 41.8
      - 16
      - none
    * - 17
      - strip
-     - 39.1
-     - 41.9
+     - 39.2
+     - 41.8
      - 16
      - none
    * - 18
      - strip
-     - 64.4
-     - 41.9
+     - 64.5
+     - 41.7
      - 16
      - none
    * - 19
      - strip
      - 89.8
-     - 41.9
+     - 42.0
      - 16
      - none
    * - 20
@@ -138,12 +138,12 @@
    * - 21
      - strip
      - 140.5
-     - 41.9
+     - 41.8
      - 16
      - none
    * - 22
      - strip
-     - 165.7
+     - 165.8
      - 41.9
      - 16
      - none
@@ -156,55 +156,55 @@
    * - 24
      - channel 0
      - 26.4
-     - 64.2
+     - 64.4
      - 16
      - none
    * - 25
      - channel 0
-     - 26.4
-     - 93.0
+     - 26.3
+     - 92.8
      - 16
      - none
    * - 26
      - channel 0
-     - 26.3
-     - 121.3
+     - 26.4
+     - 121.1
      - 16
      - none
    * - 27
      - channel 1
-     - 77.0
-     - 64.2
+     - 76.9
+     - 64.3
      - 16
      - none
    * - 28
      - channel 1
-     - 77.0
-     - 92.8
+     - 76.9
+     - 92.9
      - 16
      - none
    * - 29
      - channel 1
-     - 77.0
-     - 121.2
+     - 76.9
+     - 121.1
      - 16
      - none
    * - 30
      - channel 2
      - 127.6
-     - 64.3
+     - 64.2
      - 16
      - none
    * - 31
      - channel 2
-     - 127.5
+     - 127.6
      - 92.8
      - 16
      - none
    * - 32
      - channel 2
      - 127.5
-     - 121.2
+     - 121.1
      - 16
      - none
    * - 33
@@ -215,13 +215,13 @@
      - none
    * - 34
      - channel 3
-     - 178.1
+     - 178.0
      - 92.8
      - 16
      - none
    * - 35
      - channel 3
-     - 178.1
-     - 121.2
+     - 178.2
+     - 121.3
      - 16
      - none
