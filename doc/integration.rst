@@ -398,8 +398,8 @@ Metal-only ECO level
 ====================
 
 The level ``jeannette_bin_metal_eco`` is the compact derivative with the
-stall-accounting change made in the metal layers alone. It connects three
-spare cells of the compact layout and reroutes 13 nets. Every cell, fill and
+stall-accounting change made in the metal layers alone. It connects four
+spare cells of the compact layout and reroutes 15 nets (release 1.5). Every cell, fill and
 tap, the clock tree, the pins, the pin order, the outline and the bump map
 are those of the compact level with spare cells, so the base masks of that
 level serve both.
@@ -478,16 +478,21 @@ shows what is free.
    * - Cell
      - Island
      - Drives
-   * - ``spare_03_inv_1`` (INVx1)
-     - 03
+   * - ``spare_02_inv_2`` (INVx1)
+     - 02
      - ``n_enable_stall``, the stall condition inverted, into the NOR2
-   * - ``spare_03_nor2_1`` (NOR2xp67)
-     - 03
+   * - ``spare_02_nor2_1`` (NOR2xp67)
+     - 02
      - the D input of ``u_input.event_stalled``, the stall condition AND
        ``control_enable``
-   * - ``spare_04_aoi22_1`` (AOI22xp5)
-     - 04
+   * - ``spare_03_aoi22_1`` (AOI22xp5)
+     - 03
      - the D input of ``u_registers.status[4]`` (STALLED)
+   * - ``spare_03_nand2_1`` (NAND2xp5)
+     - 03
+     - ``clear_or_reset_status``, the counter clear or core reset made again
+       beside the AOI22, which the nearest tap of that net would have
+       reached with about 22 um of new wire
 
 Islands
 -------
@@ -502,8 +507,8 @@ Low-power level
 
 The low-power level ``jeannette_bin_lowpower`` is the released function (the
 ECO level's, with the second trace word) at 1.0 GHz with less power in its
-logic: 6.14 mW on the workload against the ECO level's 15.78 mW, and 54.47 mW
-in all (run lowpower-signoff). Most of its data registers sit behind clock
+logic: 6.47 mW on the workload against the ECO level's 15.71 mW, and 54.80 mW
+in all (run release-1.5). Most of its data registers sit behind clock
 gates. It keeps the frozen level's die, pin positions, pin order, SRAM placement
 and bump map, so the chip can take it in place of the released block, and the
 hand-off compares its LEF size and pins with the frozen level's.
@@ -656,3 +661,13 @@ bench with its ``stalls`` run.
      - the same 7, with the rest of the machine idle
      - 24 of 24
      - 13.7 minutes (822 s)
+   * - fresh clone of commit 33f728f, with an empty HOME
+     - 7 of the machine's 15, while four layouts at 8 threads and a
+       sign-off of the release 1.5 build ran beside it
+     - 24 of 24
+     - 30.1 minutes (1,808 s)
+   * - ci-1.5, fresh clone of commit 1b271b5, with an empty HOME
+     - 7 of the machine's 15, while a sign-off of the release 1.5 build ran
+       beside it
+     - 24 of 24
+     - 23.6 minutes (1,413 s)

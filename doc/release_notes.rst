@@ -2,6 +2,64 @@
 Jeannette-BIN release notes
 ============================
 
+Release 1.5
+===========
+
+Release 1.5 mends the register file at every level. A write whose address and data were
+taken just before an AXI reset still acted in the core: a FLUSH was taken, a counter clear
+acted, and ENABLE or the trace selection changed although the transfer had been dropped. All
+six levels were laid out again from the mended sources and signed off with the same limits.
+
+Levels
+------
+
+- Every level keeps its function, die, pins, pin order, SRAM placement, bump map and grid. The
+  ECO level's stage and the metal-only ECO's stage ran again on the new frozen and compact
+  final databases.
+- The low-power level now builds its clock tree from SLVT buffers, since with LVT buffers its
+  insertion came out at 369.2 ps late-derated, over the 350 ps limit.
+
+Contents
+--------
+
+- ``rtl/binner_registers.sv``: while the register file's reset is asserted, the core takes no
+  FLUSH or COUNTER_CLEAR, keeps its trace selection, and holds ENABLE and the trace enable
+  until the control mask falls, so the documented edges stay. The trace group patch changes in
+  context only.
+- The testbench's resets run has the scenario of an AXI reset after a FLUSH write's address
+  and data were taken (run axi-reset-write: three errors before the mend, none after).
+- The ECO stage builds the spare select register's hold logic as synthesis now gives the group
+  select's. The ECO level's frozen check names the renamed tie cell of trace bit 24.
+- The metal-only ECO took four spare cells and rerouted 15 nets (goal 20). Its picture rule
+  reads the taken cells from the stage's log.
+- ``make clock-rules`` reads from the final DEFs what the clock nets carry. The specification's
+  section Clock tree and review row 10 now state that the tree stage's double width and
+  spacing rule is not drawn by the router and that the ``clk`` pin's net has no rule.
+- The interface and specification state when PASS_END_PENDING clears, which appends the trace
+  word shows, the flush drain's first edge, an AXI reset ending inside a core reset, where
+  INPUT_STALLS starts counting and what DRAINED_ENTRIES counts.
+
+Checks
+------
+
+- Release 1.5 (runs/release-1.5.rst) built every level from a clean clone with an empty build
+  folder and signed each off with ``--record``: SIGNOFF PASS at all six levels, the own checks
+  of every level, the hand-off of all six and their view check at three corners. The figures
+  are in the README.
+- CI (run ci-1.5) passed 24 of 24 steps in 23.6 minutes on 7 cores, on a fresh clone of commit
+  1b271b5 with an empty HOME, beside a sign-off.
+
+Skipped or left open
+--------------------
+
+- No sign-off run with ``--release`` was made on these layouts, since it cannot record, and
+  the record had to be written again. Nothing was open in the recorded runs.
+- The metal-only ECO's setup margin is +1.0 ps, on the ``event_stalled`` register's path into
+  the event counters, which the new AOI22 load slows by 76 ps. The compact level has +77.5 ps
+  on that path.
+- Setup at the frozen and ECO levels came out at +44.4 and +44.1 ps (release 1.4: +86.9 and
+  +86.6), on the event counters' carry, from the new placement.
+
 Release 1.4
 ===========
 

@@ -645,7 +645,8 @@ The tree builder builds the whole tree from ``clk``, the gated branches and
 than replace it:
 
 - clock wires are estimated on M5 and above,
-- clock buffers and gates are LVT,
+- clock buffers and gates are LVT (at the low-power level the buffers are
+  SLVT),
 - the SRAM clock pins are taken off before the tree is built and hung on the
   register tree afterwards, so that the macros are not put on a tree of their
   own.
@@ -686,9 +687,9 @@ final DEFs of release 1.5 carry (``make clock-rules``).
      - 0 of 2,080
      - M1 to M5
    * - low power
-     - 2,082
-     - 589
-     - 0 of 9,402
+     - 2,084
+     - 610
+     - 0 of 10,516
      - M1 to M7
 
 .. list-table::
@@ -1294,6 +1295,10 @@ where the frozen layout has them, and a step on the routed database that put
 back the buffer of ``rst_n``, which setup repair had taken off (run
 grade-closure). Its sign-off run (run grade-signoff) gave SIGNOFF PASS.
 
+Release 1.5 laid the level out again with the mended register file. The
+figures of that layout are in the README and in run release-1.5, and the table
+below keeps those of the run named here.
+
 .. list-table::
    :header-rows: 1
 
@@ -1605,6 +1610,10 @@ The level closed with the released flow scripts, its own settings and floorplan 
 port buffer step of the grade. The placer's density was kept at 0.60 after three placements
 (run compact-closure), and its sign-off run (run compact-signoff, commit 2abe900) gave SIGNOFF
 PASS.
+
+Release 1.5 laid the level out again with the mended register file. The
+figures of that layout are in the README and in run release-1.5, and the table
+below keeps those of the run named here.
 
 .. list-table:: Compact derivative, measured
    :header-rows: 1
@@ -1950,11 +1959,9 @@ the ``axi_clk`` cycle.
 Measured results
 ----------------
 
-The compact level was laid out again with the islands (run compact-spares) and signed off on
-that layout (run compact-spares-signoff, commit 7910e86). The metal-only ECO was wired on its
-final database (run metal-eco-layout) and signed off (run metal-eco-signoff, commit b9411fe).
-Both sign-off runs gave SIGNOFF PASS. Insertion, skew, the SLVT share and the island figures
-come from the level's own checks.
+Both levels were laid out again from the mended register file and signed off in release 1.5
+(run release-1.5). Both gave SIGNOFF PASS. Insertion, skew, the SLVT share and the island
+figures come from the level's own checks.
 
 .. list-table:: Spare cells and the metal-only ECO, measured
    :header-rows: 1
@@ -1966,11 +1973,11 @@ come from the level's own checks.
    * - spare cells
      - 36 islands of 16, 576 cells, 62.5 um2
      - 36 islands, 576 cells, 62.5 um2
-     - 3 taken, 573 free
+     - 4 taken, 572 free
    * - largest distance from a cell to an island
      - at most 21 um
-     - 19.3 um at placement
-     - 19.4 um at the final layout
+     - 19.1 um at placement
+     - 19.3 um at the final layout
    * - cells added, removed, moved, resized
      - 0
      - n/a
@@ -1978,60 +1985,54 @@ come from the level's own checks.
    * - nets rerouted
      - at most 20
      - n/a
-     - 13
+     - 15
    * - setup, SS
      - at least 0
-     - +52.2 ps (``list_ready`` into the drain)
-     - +40.4 ps (``prim_valid`` into ``u_input.event_stalled``)
+     - +77.5 ps (``u_input.event_stalled`` into the event counters)
+     - +1.0 ps (the same path)
    * - hold, FF
      - at least 0
-     - +7.1 ps (``scan_in[4]`` into a scan input)
-     - +7.2 ps (the same path)
+     - +8.3 ps
+     - +8.3 ps
    * - ``clk`` insertion, late-derated
      - at most 350 ps
-     - 342.2 ps, skew 48.0 ps
-     - 342.2 ps, skew 48.0 ps
+     - 322.4 ps, skew 37.9 ps
+     - 322.4 ps, skew 37.9 ps
    * - ``axi_clk`` insertion, late-derated
      - at most 420 ps
-     - 321.6 ps, skew 12.6 ps
-     - 321.7 ps, skew 12.6 ps
+     - 304.9 ps, skew 18.1 ps
+     - 304.9 ps, skew 18.1 ps
    * - SLVT
      - at most 28%
-     - 5.5%
-     - 5.5%
+     - 4.8%
+     - 4.8%
    * - standard-cell area, utilization
-     - release 1.2's 71.5% and about 0.2 points for the spares
-     - 8,345.2 um2, 72.2%
+     - about 71.5% and 0.2 points for the spares
+     - 8,283 um2, 72.0%
      - the same
    * - strip, channels at global placement
      - at most 56%, 30% to 55%
-     - 49.7%, 51.5% to 52.7%
+     - 50.4%, 52.0% to 52.7%
      - the compact placement
    * - static IR drop
      - at most 3%
-     - 1.28% VDD, 1.18% VSS (estimate)
+     - 1.28% (estimate)
      - the same
    * - power
      - none
-     - 64.1 mW (estimate)
-     - 64.1 mW (estimate)
+     - 64.0 mW (estimate)
+     - 64.0 mW (estimate)
    * - scan
      - every register, spare flops in the ``clk`` chains
      - 8 chains, 13,838 scan flops
      - unchanged
 
-The islands cost what was derived at placement and global route, 0.4 points of density in the
-strip and 0.3 in each channel. The final layout came out with 189 um2 more cells, not 62.5 um2,
-and ``clk`` insertion rose by 24 ps, because the tree grew from 7 to 9 levels. The cause is the
-timing-driven placement around the fixed islands, not the spare flops (run compact-spares).
-That leaves 7.8 ps of the 350 ps, where section Targets of the metal-only ECO counted on 32 ps.
-
-The ECO took three gates and no flip-flop, as section The ECO's logic planned. It changed 13
-nets, routed 12 of them with 257 um of new wire and removed the wiring of the former tie on
-the D input of ``status[4]``. No other wire moved, so insertion and hold at FF stayed within
-0.1 ps of the base. The derivation above gave 12 nets for two islands. The thirteenth is the
-TIEHI net of island 04, which gains the AOI22's second clear input. The enable term is now the
-worst setup path of the level, with +40.4 ps.
+The ECO took four gates and no flip-flop. Beside the three that section The ECO's logic plans,
+it made the counter clear or core reset again with a spare NAND2 next to the AOI22, because the
+nearest tap of that net was about 22 um away. It changed 15 nets. No other wire moved, so
+insertion and hold at FF are the base's. The ``event_stalled`` register now also drives the
+AOI22 in island 03, and that load costs its path into the event counters' carry 76 ps, which
+leaves +1.0 ps as the worst setup path of the level.
 
 Power recovery
 ==============
@@ -2204,6 +2205,11 @@ within the 80 ps limit. A larger leaf cluster (32 sinks within 60 um, against 24
 smaller banks (16 and 24 bits) were judged at the tree stage and are not taken (run
 lowpower-closure).
 
+The tree is built from SLVT buffers, while the gates stay LVT. Laid out with LVT buffers, the
+latest register, behind a gate eight stages from the pin, was clocked at 369.2 ps late-derated,
+over the 350 ps limit. SLVT buffers took it to 326.0 ps, with a skew of 57.7 ps, and the SLVT
+share to 4.5% (run release-1.5).
+
 Timing budgets
 --------------
 
@@ -2230,6 +2236,10 @@ Measured results
 The level was laid out with the flow above (run lowpower-closure, where each measure was judged
 at the tree stage with a power estimate) and signed off (run lowpower-signoff), with SIGNOFF
 PASS.
+
+Release 1.5 laid the level out again with the mended register file. The
+figures of that layout are in the README and in run release-1.5, and the table
+below keeps those of the run named here.
 
 .. list-table::
    :header-rows: 1

@@ -337,3 +337,24 @@ taps and fill. Each run has a short record beside this file.
      - 0
      - 0
      - 8174 / 8196 / 8458 / 8345 / 8345 / 8032
+   * - axi-reset-write
+     - 8e0fb40
+     - RTL testbench, run resets on the frozen sources before and after the register file's mend:
+       3 errors, then a pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release-1.5
+     - cef5d1e, 1b271b5, e3a9cc0
+     - all six levels from a clean clone, whole sign-off with ``--record``, SIGNOFF PASS at all
+       six after the ECO level's frozen exception and the low-power level's SLVT clock buffers;
+       hand-off and view check of every level at three corners
+     - +44.4 / +44.1 / +35.7 / +77.5 / +1.0 / +61.3
+     - 0
+     - +7.3 / +7.8 / +4.3 / +8.3 / +8.3 / +10.9
+     - 0
+     - 0
+     - 8215 / 8238 / 8452 / 8283 / 8283 / 7881
