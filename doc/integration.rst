@@ -671,3 +671,7 @@ bench with its ``stalls`` run.
        beside it
      - 24 of 24
      - 23.6 minutes (1,413 s)
+   * - fresh clone of commit 83c5863, with an empty HOME
+     - the same 7, with the rest of the machine idle
+     - 24 of 24
+     - 20.1 minutes (1,205 s)

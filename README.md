@@ -68,8 +68,8 @@ protocol models. The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-Its 24 steps took 23.6 minutes on 7 cores of this team's 15-core machine, beside a sign-off
-(run ci-1.5, doc/integration.rst).
+Its 24 steps took 20.1 minutes on 7 cores of this team's 15-core machine with the rest idle, and
+23.6 minutes beside a sign-off (run ci-1.5, doc/integration.rst).
 
 `make signoff` rebuilds all six levels to GDS and signs each off. The CI steps and the other
 make targets are in doc/integration.rst, and the history of each release in
